@@ -1,0 +1,124 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst : design review findings and their fixes
+.. ----------------------------------------------------------------------
+
+=========================
+Ajman-AGG Design Review
+=========================
+
+The table holds every fault found by working concrete cases through the
+architecture plan, with its severity, the fix or the reason for none, and the
+testbench run or project script that covers it. Rows DR-1 to DR-10 come from
+the design review of the plan, and rows DR-11 to DR-15 from a second reading of
+the credit, polling and reset cases. Cycles in the failing cases are core
+cycles counted from the DIP-2 slot in the status input register.
+
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| ID    | Failing case                         | Severity | Fix, or reason for none                  | Covered by             |
++=======+======================================+==========+==========================================+========================+
+| DR-1  | A burst granted under the previous   | high     | A commit with a fresh channel cuts the   | runs workload,         |
+|       | frame holds the link from cycle 8 to |          | burst in progress at its next block      | latency, fresh and     |
+|       | 16, so the first burst under the new |          | boundary and restricts the next grant to | status_err             |
+|       | frame starts 17 cycles after its     |          | the fresh channels. Training starts only |                        |
+|       | DIP-2. A training due at cycles 8 to |          | in a window that cannot delay a grant,   |                        |
+|       | 12, or a frame that credits two      |          | and ALPHA and DATA_MAX_T are bounded by  |                        |
+|       | waiting channels, gives the same     |          | the frame period. Every run with traffic |                        |
+|       | miss.                                |          | prints its worst figure.                 |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-2  | A segment ending in EOP is followed  | medium   | Up to two selections, for different      | runs workload and poll |
+|       | by a one-word segment of the only    |          | channels, wait behind the segment in     |                        |
+|       | pending selection, and one data      |          | progress.                                |                        |
+|       | cycle is lost while 63 channels hold |          |                                          |                        |
+|       | data.                                |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-3  | Channel 33, HUNGRY with MaxBurst2 of | medium   | The channel of the active burst is       | run credit and the     |
+|       | one block, is granted at cycle 3 and |          | masked until 2 cycles after its burst    | pipeline protocol      |
+|       | again at cycle 5 from an eligibility |          | ends, credit is checked again at every   | model                  |
+|       | that still shows the old credit, so  |          | burst start and block, and each block is |                        |
+|       | 32 bytes leave against 16 bytes of   |          | charged as it is sent. A commit that     |                        |
+|       | credit.                              |          | meets a charge sets the new value minus  |                        |
+|       |                                      |          | 1.                                       |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-4  | A channel held SATISFIED is selected | high     | A channel is held until its segment      | run watermark          |
+|       | again while its first segment is     |          | shows in its room flag (16 ingress       |                        |
+|       | still behind the synchronized room   |          | cycles). The largest legal watermark is  |                        |
+|       | flag, so 80 words reach a 64-word    |          | derived as 48 words, and the room flag   |                        |
+|       | FIFO. With 12-byte packets 18 tags   |          | clears at 15 of 16 tags.                 |                        |
+|       | are needed against 16.               |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-5  | An ingress reset discards words of   | high     | An ingress reset closes every open       | runs ing_reset_abort   |
+|       | two channels from the crossing. Only |          | packet with an EOP abort, from an        | and reset_alone        |
+|       | one packet is aborted, and the other |          | open-packet vector that this reset does  |                        |
+|       | leaves 8 bytes short with a normal   |          | not clear, and each channel drops words  |                        |
+|       | EOP.                                 |          | until its next SOP. The minimum reset    |                        |
+|       |                                      |          | length covers the abort walk.            |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-6  | An ingress reset clears the Gray     | high     | The FIFO storage and the ring holding    | runs reset_alone, ring |
+|       | write pointer while the core samples |          | register have no reset, the write        | and reset_all          |
+|       | it, and a ring reset clears the held |          | pointer is cleared only while both       |                        |
+|       | address and data of a register write |          | domains are in reset, and the core       |                        |
+|       | in flight.                           |          | flushes by moving its read pointer.      |                        |
+|       |                                      |          | Outputs go idle through their D inputs.  |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-7  | From the southwest pin, the stock    | medium   | The trunk is built by script from        | the clock-tree         |
+|       | tree builder's buffer spacing gives  |          | clkbuf_16 about 1.2 mm apart on met3 and | insertion and skew     |
+|       | 4.1 to 5.0 ns of insertion at ss     |          | met4 with double width and spacing, with | script, covered by the |
+|       | against the cap of 3.5 ns.           |          | a matched west branch and leaf clusters  | clock-tree runs, not   |
+|       |                                      |          | of 300 um or less, against a budget per  | built yet              |
+|       |                                      |          | level.                                   |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-8  | Most sinks arrive at 2.9 ns and the  | medium   | Port registers are balanced to within    | sign-off's clock       |
+|       | SPI-4.2 registers at 3.55 ns, which  |          | 0.4 ns of their clock's mean arrival at  | check, and the         |
+|       | meets the skew limit but fails the   |          | every corner.                            | clock-tree insertion   |
+|       | 0.5 ns that sign-off allows port     |          |                                          | and skew script,       |
+|       | registers from the mean.             |          |                                          | covered by the         |
+|       |                                      |          |                                          | clock-tree runs, not   |
+|       |                                      |          |                                          | built yet              |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-9  | The limit of 72,000 cells lets the   | low      | No change. The limit is a ceiling at     | the run record of the  |
+|       | size check pass 108,000 logic cells. |          | twice the planned 36,000 cells, because  | first synthesis        |
+|       |                                      |          | synthesis settings alone move the count  |                        |
+|       |                                      |          | by half. The planned size is held by the |                        |
+|       |                                      |          | cell count at the first synthesis and by |                        |
+|       |                                      |          | CHANNELS.                                |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-10 | A tree of 4.0 ns insertion and 0.9   | low      | No change in the limits. Sign-off's      | the clock-tree         |
+|       | ns skew would still pass sign-off.   |          | latency figure is the mean arrival and   | insertion and skew     |
+|       |                                      |          | its skew counts registers only, so the   | script, covered by the |
+|       |                                      |          | project's own script measures the latest | clock-tree runs, not   |
+|       |                                      |          | arrival and the skew over registers and  | built yet              |
+|       |                                      |          | SRAM clock pins at every corner, and a   |                        |
+|       |                                      |          | miss stands in signoff/pending.          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-11 | A refund after a status commit adds  | medium   | Already handled. Credit is charged block | run credit             |
+|       | to the MaxBurst1 value that the      |          | by block as it is sent, and there are no |                        |
+|       | commit set, so the channel holds     |          | refunds.                                 |                        |
+|       | more credit than MaxBurst1.          |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-12 | A PAV answer to a poll issued while  | high     | PAV is cleared on selection, and answers | run poll               |
+|       | a selection of that channel is       |          | to polls issued while the hold is set    |                        |
+|       | pending reports the data that the    |          | are ignored.                             |                        |
+|       | selection takes, and the channel is  |          |                                          |                        |
+|       | then selected again with nothing to  |          |                                          |                        |
+|       | send.                                |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-13 | After a cut, plain round robin       | high     | Every committed frame that sets credit   | runs fresh, latency    |
+|       | grants a channel on old credit ahead |          | cuts the burst in progress at its next   | and workload           |
+|       | of the channel that the new frame    |          | block boundary and restricts the next    |                        |
+|       | made STARVING, so the first burst    |          | grant to that frame's fresh channels,    |                        |
+|       | under that frame misses the bound.   |          | and round robin resumes after it.        |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-14 | A reset asserted asynchronously near | high     | Every reset is synchronized at assertion | runs reset_alone and   |
+|       | a clock edge reaches some bits of    |          | and release and used as a synchronous    | reset_all              |
+|       | the FIFO write pointer before the    |          | reset.                                   |                        |
+|       | edge and others after it, so the     |          |                                          |                        |
+|       | pointer and its Gray copy can take a |          |                                          |                        |
+|       | value that the core reads as new     |          |                                          |                        |
+|       | entries.                             |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-15 | An ingress reset finds an open       | high     | Each reset abort writes a filler word    | run ing_reset_abort    |
+|       | packet whose stored words have all   |          | with its abort tag. The filler counts as |                        |
+|       | been sent in bursts without EOP, so  |          | data and is kept in the watermark        |                        |
+|       | no stored word is left to carry the  |          | margin.                                  |                        |
+|       | EOP abort.                           |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+

@@ -1,0 +1,628 @@
+.. ----------------------------------------------------------------------
+.. specification.rst : Ajman-AGG block specification
+.. ----------------------------------------------------------------------
+
+========================
+Ajman-AGG Specification
+========================
+
+.. sectnum::
+
+Design
+======
+
+Ajman-AGG is the channel aggregator of a channelized OC-48 line card chip.
+It sits between the SONET mapper and the SPI-4.2 interface of the network
+processor. Packets and cells from up to 64 channels arrive on a 32-bit
+UTOPIA/POS-PHY Level 3 receive bus at 77.76 MHz. Each channel is stored in a
+256-byte FIFO of its own, and the data leaves as SPI-4.2 bursts of four 16-bit
+words per 78.125 MHz core cycle, under credit that the network processor grants
+per channel on the SPI-4.2 status channel. Watermarks, MaxBurst values and the
+status calendar are loaded over a daisy-chained 8-bit register ring at 20 MHz.
+The block is implemented flat as one level, ``ajman_agg``, in sky130hd.
+
+In normal operation the polling arbiter polls one channel address per ingress
+cycle and selects a channel whose mapper FIFO has data and whose own FIFO is
+below its watermark. Each selection brings one segment of at most 64 bytes.
+Words cross into the core clock through a 16-entry asynchronous FIFO, and the
+FIFO manager writes them into the channel's FIFO in the data SRAMs and records
+every packet end as a tag. The status receiver checks each status frame and,
+at a good DIP-2, sets the credit of every channel that the frame reports. The
+burst scheduler grants round robin among the channels that have both data and
+credit, and the transmit framer sends each burst with its control words and
+DIP-4, and a training sequence at least every DATA_MAX_T cycles.
+
+The main parameters are listed below. The ports, the cycle-level protocols and
+the registers are specified in the Ajman-AGG Interface Specification.
+
+=========================  ==============  ====================================
+Parameter                  Value           Note
+=========================  ==============  ====================================
+``CHANNELS``               64              48 to 64 accepted
+``SCAN_CHAINS``            12              set at the first synthesis
+Channel FIFO               256 bytes       64 words of 32 bits
+Packet-end tags            16              per channel
+Burst length               64 bytes        at most, four 16-byte blocks
+Credit unit                16 bytes        one block
+Ingress acceptance         100 %           one word per ingress cycle
+Status to burst            12 cycles       at most, core cycles
+=========================  ==============  ====================================
+
+Channels numbered ``CHANNELS`` or above are never polled, selected or granted,
+and their per-channel state is not built. Channel numbers are 6 bits wide
+everywhere.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+The three clocks are mutually asynchronous. Each one runs the logic below.
+
+============  ==========  ===========  ============================================
+Clock         Period      Frequency    Logic
+============  ==========  ===========  ============================================
+``core_clk``  12.800 ns   78.125 MHz   FIFO manager, SRAMs, status receiver, credit
+                                       table, scheduler, read path, framer,
+                                       register file, core side of the register
+                                       handshake
+``ing_clk``   12.860 ns   77.76 MHz    ingress receiver, polling arbiter, write side
+                                       of the ingress FIFO, room flag synchronizers
+``ring_clk``  50.000 ns   20 MHz       ring node, ring side of the register
+                                       handshake
+============  ==========  ===========  ============================================
+
+Every clock must run during every reset, because the reset lengths below are
+counted in clock cycles of the domains that they clear.
+
+Reset synchronization
+---------------------
+
+Each reset pin is active low and may change at any time. Its domain samples the
+pin through a two-stage synchronizer and uses the result as a synchronous
+reset, so both assertion and release take effect 2 to 3 cycles of the domain
+clock after the pin changes. No flop has an asynchronous set or clear, so no
+flop changes in mid-cycle and no pointer sees its enable drop during a clock
+edge. Port outputs go to their idle values through their D inputs. In test mode
+(``test_mode`` = 1) the reset pins drive the domain resets directly.
+
+The core and the ingress domains also see each other's reset state. The ingress
+domain registers its internal reset state in a flop, and the core samples that
+flop through a synchronizer of its own (``core_sees_ing_rst``). The ingress
+domain sees the core reset in the same way (``ing_sees_core_rst``). The ring
+domain needs no such signal, because the register handshake request simply
+drops.
+
+Minimum reset lengths
+---------------------
+
+Each reset must stay asserted for at least the time below. The time covers the
+synchronizer of its own domain, the other domains seeing it, and every flush
+or handshake that it must complete. The same minimum holds when the resets are
+asserted together, in any order and with any overlap.
+
+==============  ==========  ======================================================
+Reset           Minimum     Longest chain that it must cover
+==============  ==========  ======================================================
+``core_rst_n``  1.0 us      3 core cycles to assert (38 ns), then the ring
+                            seeing the acknowledge drop through its synchronizer
+                            (3 ring cycles, 150 ns), about 0.19 us in all
+``ing_rst_n``   1.5 us      3 ingress cycles to assert (39 ns), 3 core cycles
+                            for the core to see it (38 ns), then the FIFO flush
+                            and the EOP-abort walk over 64 channels (66 core
+                            cycles, 845 ns), about 0.92 us in all
+``ring_rst_n``  0.5 us      3 ring cycles to assert (150 ns), 3 core cycles for
+                            the core to see the request drop and lower the
+                            acknowledge (38 ns), and 3 ring cycles for the ring
+                            to see it low (150 ns), about 0.34 us in all
+==============  ==========  ======================================================
+
+Each minimum carries at least 0.16 us of margin over its chain.
+
+Core reset alone
+----------------
+
+A core reset returns every core unit to its reset state. All data stored in
+the channel FIFOs is lost, the credit table is cleared, the status receiver
+returns to HUNT, the register file returns to its reset values, and the framer
+output goes to four idle control words in the cycle that the reset takes
+effect. A burst on the wire at that moment ends without EOP, and the framer
+then sends training until the status receiver is in SYNC again.
+
+While the ingress domain sees the core reset, the polling arbiter makes no
+selection, holds ``ing_enb_n`` high and keeps its outstanding selections and
+hold state, and the mapper keeps its selections. The core's read side of the
+ingress FIFO flushes continuously by setting its read pointer to the
+synchronized write pointer. When the core reset ends, words that arrive in the
+middle of a packet are dropped until the next SOP of their channel, because no
+packet is open after the reset.
+
+Ingress reset alone
+-------------------
+
+An ingress reset clears the ingress domain, which holds the PAV and hold
+vectors, the outstanding selections and the ingress receiver. Its outputs go
+idle (``ing_enb_n`` = 1, ``ing_sel`` = 0, ``ing_addr`` = 0), and the mapper
+drops its current and pending selections. The write pointer of the ingress FIFO
+is not cleared, because the core samples it. It is cleared only while the core
+is in reset as well.
+
+The core, seeing the ingress reset, flushes the ingress FIFO continuously and
+runs the EOP-abort walk once. The walk visits channels 0 to 63 in order, one per
+core cycle, starting when ``core_sees_ing_rst`` is first 1. For every channel
+with an open packet it writes one filler word (``32'h0``) at the channel's
+write pointer and an abort tag that points at it, closes the packet and drops
+that channel's words until its next SOP. The walk is not restarted during the
+same reset. The room flags are held at 0 while the core sees the ingress reset
+and while the walk runs. The open-packet vector is cleared only by a core reset.
+Egress keeps sending stored data throughout, so every packet that was open
+leaves with EOP abort, and no packet leaves short and marked good.
+
+Ring reset alone
+----------------
+
+A ring reset clears the ring node, which holds the request flag, the
+acknowledge synchronizer and the forwarding registers, and drives
+``ring_dout`` = 0 and ``ring_fout`` = 0. The ring's holding register for the
+address, data and direction has no reset. A register write in flight therefore
+either completes with its own address and data or does not happen, and no
+register changes otherwise. The node forwards bytes from the fourth ring cycle
+after ``ring_rst_n`` rises, and bytes that arrive earlier are lost.
+
+Data flow and FIFO organization
+===============================
+
+Ingress path
+------------
+
+The ingress receiver registers every bus input and checks odd parity on every
+valid word. Each word enters the ingress FIFO as a 43-bit entry that holds the
+data (32 bits), the channel (6), SOP, EOP, the modulo (2), the packet error flag
+from ``ing_err`` and the parity error flag. The ingress FIFO has 16 entries of
+flops without reset and Gray-coded 5-bit pointers. Its read side delivers at
+most one word per core cycle to the FIFO manager. Because the core clock is
+faster than the ingress clock, the FIFO holds no backlog in normal traffic, and
+``ing_enb_n`` rises only at 12 entries.
+
+Channel FIFOs
+-------------
+
+Each channel owns 64 words of 32 bits in the data SRAMs. The write pointer
+``wr[c]`` and the read pointer ``rd[c]`` are 7 bits wide (a 6-bit word index
+and a wrap bit), so the fill ``wr[c] - rd[c]`` ranges from 0 to 64 words. Every
+packet starts at an even word index. After an EOP word at an even index the
+write pointer skips one word, and that pad word is never written or read. An
+SRAM row of two words therefore never holds two packets, and the read path
+needs no lane realignment. The FIFO manager's rules for dropping and aborting
+packets are given in the interface specification, section 2.5.
+
+Packet-end tags
+---------------
+
+Each channel has 16 tags in the tag SRAM, with 5-bit write and read pointers
+``tag_wr[c]`` and ``tag_rd[c]``. A tag is written at every packet end and
+records where and how the packet ends. Its 8 bits are coded as follows.
+
+=========  ======  ===========================================================
+Bits       Value   Meaning
+=========  ======  ===========================================================
+``[7:6]``  ``00``  normal EOP, all 4 bytes of the last word valid
+``[7:6]``  ``01``  normal EOP, partial last word, whose valid byte count (1 to
+                   3) is written into its bits 7:0 in place of the unused last
+                   byte
+``[7:6]``  ``10``  EOP abort (errored packet, parity error, overflow or reset
+                   abort)
+``[7:6]``  ``11``  never written
+``[5:0]``  index   word index of the packet's last word
+=========  ======  ===========================================================
+
+The head tag of each channel is kept in a per-channel register, so the
+scheduler knows where the next packet ends when it plans a burst. A tag written
+while the channel has no other tag goes straight into that register. When a
+burst consumes the head tag and a second tag is stored, the next one is read
+from the tag SRAM and arrives two cycles later. A channel whose head register is
+waiting for that read is not eligible for a grant.
+
+Watermark and room flag
+-----------------------
+
+The room flag of a channel is ``fill < WM[c]`` and ``tags_used < 15``, where
+``tags_used = tag_wr[c] - tag_rd[c]``. It is registered in the core, crosses to
+the ingress clock through a synchronizer per channel, and is forced to 0 during
+a core reset, while the core sees an ingress reset, and during the EOP-abort
+walk.
+
+The largest legal watermark is 48 words (192 bytes). A channel is selected
+only while its flag is set, which means a fill of at most ``WM - 1`` = 47 words
+when the flag was computed, and reads only lower the fill after that. The hold
+(section 4) keeps every other segment of the channel out until this one shows
+in the flag. One segment adds at most 16 word positions, pad included, because
+packets start at even indices and every segment but the last of a packet is 16
+words long. The fill therefore stays at or below 47 + 16 = 63 words, which
+leaves the one word that an EOP-abort filler needs. The same argument keeps
+``tags_used`` at or below 15 after a segment, and the 16th tag is kept for the
+abort. Watermark values of 49 to 63 are accepted by the register, but can then
+overflow the FIFO, and an overflow aborts the packet.
+
+Polling arbiter and hold
+========================
+
+The polling arbiter makes one decision per ingress cycle from registered room,
+PAV and hold vectors to a registered poll or selection. The candidates for a
+selection are the channels with PAV, room and no hold. A selection is made when
+there is a candidate, fewer than 3 selections are outstanding, and the ingress
+domain is running. Up to two selections, for different channels, can therefore
+wait behind the segment in progress, so that a change of channel costs no data
+cycle even after a one-word segment. The selected channel is the first
+candidate at or after the select pointer. Its hold is set and its PAV is
+cleared.
+
+When no selection is made, the arbiter polls the first channel at or after the
+poll pointer that has room, no hold and no PAV, or the poll pointer itself when
+no channel qualifies. A PAV answer updates the channel's PAV only if the
+channel's hold was clear both when the poll was issued and when the answer
+arrives. An answer to a poll issued during a hold is ignored, and the channel
+is polled again after its hold ends.
+
+The hold of a channel is released ``HOLD_CYCLES`` = 16 ingress cycles after the
+last word of its segment was in the ingress input register. This delay must
+cover the path from that word to the synchronized room flag, listed below.
+
+=========================================================  ==========================
+Step                                                       Cycles
+=========================================================  ==========================
+Input register to ingress FIFO write                       2 ingress
+Gray pointer synchronizer into the core                    up to 3 core
+FIFO read, SRAM write and write pointer update             2 core
+Room flag register                                         1 core
+Room flag synchronizer into the ingress domain             up to 3 ingress
+Total (5 ingress + 6 core cycles, 141 ns)                  11 to 12 ingress
+=========================================================  ==========================
+
+The remaining 4 cycles cover the phase between the clocks and a word of backlog
+in the ingress FIFO.
+
+Credit
+======
+
+The credit table holds one 8-bit credit per channel, counted in 16-byte blocks.
+Credit is 0 after reset, and a loss of status synchronization clears every
+channel's credit.
+
+The rules below use visible cycles. A register is visible in cycle n when its
+output holds the value during cycle n. Cycle 0 is the cycle in which the DIP-2
+slot of a frame is in the status input register.
+
+* Commit. A good frame writes the credit table at the end of cycle 0, and the
+  new credit is visible in cycle 1. Every channel that the frame's calendar
+  slots touched gets MaxBurst1 (``MB1[c]``) for STARVING, MaxBurst2 (``MB2[c]``)
+  for HUNGRY and 0 for SATISFIED. Untouched channels keep their credit.
+* Charge. The scheduler charges one block in the cycle in which it issues the
+  first row of a block. A burst is charged block by block as it is sent.
+* Commit and charge on one entry in one cycle. The credit becomes the new value
+  minus 1, and never goes below 0.
+* No refund exists, so a credit never exceeds the MaxBurst value that set it.
+* Mask. The channel of the active burst is masked from eligibility, and stays
+  masked for 2 cycles after its burst ends, so that an eligibility computed
+  from old credit never grants it again.
+* Fresh restriction. A commit passes the vector of channels that it made
+  STARVING or HUNGRY (``fresh``). While any of them is eligible, the offer is
+  chosen only among them. The restriction ends when a burst starts from it, when
+  none of them is eligible any more, or when the next commit replaces it.
+* Cut. A commit with a fresh channel ends the active burst at its next block
+  boundary. The block in progress is completed and no new block starts.
+* Restart. When the channel of the cut burst is itself one of the fresh
+  channels and still has credit and data at the block boundary, its next burst
+  starts there at once, without SOP, so that it does not wait out its mask.
+* Stale offers. The offers visible in cycles 1 and 2 were computed from the old
+  credit and are not used.
+* Burst start. Before a burst starts, the scheduler checks again that its
+  channel has credit and data, because a commit may have zeroed the credit
+  since the offer was made.
+
+Egress pipeline and the status-to-burst bound
+=============================================
+
+The network processor sizes its FIFOs on a bound of 12 core cycles from the
+DIP-2 slot of a status frame to the first word of the first burst that the
+frame grants. The egress path is pipelined against that bound as follows, for
+the first burst granted under a frame.
+
+=====  ================================================================
+Cycle  Stage
+=====  ================================================================
+-1     DIP-2 slot on the ``spi_tstat`` pins
+0      DIP-2 in the input register, compared, commit at the end of the
+       cycle
+1      new credit and fresh vector visible, eligibility computed
+2      eligibility register, round-robin offer computed
+3      offer register, credit and data checked again
+4      payload control token in the sequencer register, read addresses
+       registered
+5      SRAM read, data after the falling edge
+6      pair capture registers
+7      convergence of the four pairs into one 64-bit row
+8      framer lanes and DIP-4
+9      output register, payload control word on ``spi_tdat``
+10     first data word of the burst on ``spi_tdat``
+=====  ================================================================
+
+The payload control word is on the pins 10 cycles after the DIP-2 slot, and
+the first data word 11 cycles after it, so the bound keeps 1 cycle of margin
+to the data and 2 to the control word. The figure
+``status_to_burst_cycles`` is counted to the payload control word, for every
+committed frame that has a fresh channel with data.
+
+The bound holds under load for two reasons. A burst in progress is cut at its
+next block boundary, and the block in progress needs at most one more row,
+which is issued in cycle 2 or 3, so the sequencer is free for the payload
+control token in cycle 4. A training sequence never starts where it could
+delay a grant (section 7).
+
+Every token takes the same pipeline whatever its type, so a token visible in
+cycle t leaves on the pins in cycle t + 5. The interface specification,
+section 4.4, gives the resulting timing at the pins.
+
+Training
+========
+
+The framer sends a training sequence of one idle control word and ALPHA
+repetitions of 10 training control words and 10 training data words, padded
+with idle control words to a whole number of cycles. A training sequence takes
+``T_train = ceil((1 + 20 * ALPHA) / 4)`` core cycles, which is 6 cycles for the
+reset value ALPHA = 1. The word format is given in the interface specification,
+section 3.6.
+
+A counter ``train_count`` counts core cycles since the last training started.
+Training is due when ``train_count >= DATA_MAX_T - LEAD``, with
+``LEAD = P + 24`` cycles, where ``P = L * M + 2`` is the status frame period in
+slots (calendar length L and repetitions M). A due training starts only when no
+burst is active and, while the status receiver is in SYNC, only when all of the
+following hold:
+
+* at least ``T_train`` cycles remain until the next DIP-2 slot is in the input
+  register,
+* at least 4 cycles have passed since the last DIP-2 slot was in the input
+  register,
+* no fresh channel of the last commit is eligible.
+
+Once started, a training sequence runs on consecutive cycles and nothing
+interrupts it. While the status receiver is not in SYNC, from reset until SYNC
+and after a loss of synchronization, the framer sends training sequences back
+to back and no burst starts.
+
+The configuration must meet the two bounds below, which the testbench assumes.
+
+* ``P >= 24`` and ``T_train <= P - 14``. After a DIP-2, a fresh burst can hold
+  the sequencer until cycle 12, so the window from cycle 13 to the next DIP-2
+  must hold a training with a cycle to spare. The lower bound on P keeps a frame
+  longer than the grant pipeline and one full burst together (cycles 0 to 13).
+* ``DATA_MAX_T = 0`` (training only when out of sync) or
+  ``DATA_MAX_T >= P + 24``. A due training waits less than P + 14 cycles for
+  its window, which is less than LEAD, so every training starts no later than
+  DATA_MAX_T cycles after the one before.
+
+The smallest frame period for each ALPHA follows from the first bound.
+
+=====  ===========  ================
+ALPHA  T_train      Smallest P
+=====  ===========  ================
+1      6 cycles     24 slots
+2      11 cycles    25 slots
+4      21 cycles    35 slots
+8      41 cycles    55 slots
+10     51 cycles    65 slots
+15     76 cycles    90 slots
+=====  ===========  ================
+
+With the reset calendar (L = 64, M = 1, P = 66) ALPHA may be 1 to 10. The reset
+value of DATA_MAX_T is 4096 cycles (52.4 us), and training then takes 6 of
+every 4096 cycles.
+
+Throughput
+==========
+
+The block must accept one ingress word in every ingress cycle with all channels
+active and the network processor granting credit. The ingress bus carries one
+word per 12.86 ns, and egress spends core cycles of 12.80 ns. A burst of 64
+bytes takes one cycle for its payload control word and 8 row cycles, 9 core
+cycles for 16 ingress words. A packet of w words (w of 16 or fewer) takes
+``1 + ceil(w / 2)`` core cycles against w ingress cycles. Acceptance is 100 %
+where ``1 + ceil(w / 2) <= 1.0047 * w``, which holds for every w of 2 or more,
+that is for every packet of 5 bytes or more, and so for any mix of such
+packets. Longer packets are split into 64-byte bursts and fare better. Training
+costs 6 of 4096 cycles at the reset values, within the 0.47 % by which the core
+clock is faster.
+
+Packets of 1 to 4 bytes are a stated limitation. Each takes two core cycles,
+so a stream made only of such packets is accepted at about 50 %. A mix that
+contains them keeps 100 % while the core cycles that its packets need, summed,
+stay within 1.0047 times their ingress words, less the training share.
+
+The figure ``ingress_accept_pct`` is the number of accepted ingress words over
+the number of ingress cycles in the steady window of the workload run, in
+percent, and must be at least 100.
+
+Memories
+========
+
+The block has nine SRAM macros, listed below. Both ports of every macro are
+clocked by ``core_clk``.
+
+============================  =====================================  ================================
+Instance                      Macro                                  Use
+============================  =====================================  ================================
+``u_data_0`` to ``u_data_7``  ``sky130_sram_2kbyte_1rw1r_32x512_8``  channel FIFOs, four 64-bit pairs
+``u_tag``                     ``sky130_sram_1kbyte_1rw1r_8x1024_8``  16 packet-end tags per channel
+============================  =====================================  ================================
+
+Pair p holds channels 16p to 16p + 15, with even words in ``u_data_{2p}`` and
+odd words in ``u_data_{2p+1}``, so one read returns a 64-bit row. For channel c
+and word index i the mapping is as follows.
+
+==============  ===================================
+Item            Value
+==============  ===================================
+Data SRAM       ``u_data_s``, ``s = {c[5:4], i[0]}``
+Data address    ``{c[3:0], i[5:1]}`` (9 bits)
+Row bits        ``[63:32]`` even word, ``[31:0]`` odd word
+Tag address     ``{c[5:0], t[3:0]}`` for tag slot t (10 bits)
+==============  ===================================
+
+Port 0 of every macro only writes, with every mask bit set, and port 1 only
+reads. A word is never read in the cycle in which it is written, because the
+read pointers only cover words counted in the fill, which is updated in the
+cycle after the write. The macros give read data after the falling edge of the
+read cycle. Each pair's 64 bits are captured at the next rising edge by a
+capture register placed beside the pair, only when that pair was read, and a
+4:1 multiplexer by pair then forms the row. The tag read for the head register
+uses port 1 of ``u_tag`` in the same way.
+
+The macros have only a typical Liberty view. They are timed with a 10 % derate,
+and every figure that rests on them is an estimate.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of aspect at most 1.5:1 at 46 % utilization,
+counted as the area of standard cells, taps and macros over the core. The
+macros cover 2.48 mm2 (eight data macros of 683.1 um by 416.54 um and the tag
+macro of 455.3 um by 446.46 um). With an estimated 0.45 to 0.55 mm2 of
+standard cells, the core is 6.37 to 6.59 mm2. The trial core is 2.80 mm wide
+and 2.32 mm high (6.50 mm2, aspect 1.21), which at 46 % leaves 0.51 mm2 for
+standard cells and taps. These figures are estimates until the first
+placement, and the outline is fixed at RTL freeze from the area measured after
+scan insertion, the clock tree and repair.
+
+Macro array and regions
+-----------------------
+
+The eight data macros stand in two columns of four rows, about 1.37 mm by
+1.67 mm without channels, and each row holds one pair, pair 0 to the south.
+The rows alternate between R0 and MX from the south, so that the read ports of
+rows 1 and 2, and of rows 3 and 4, face common read channels, and the write
+ports face the write channels between rows 2 and 3 and along the south and
+north of the array. No macro is rotated by 90 degrees, because its met3 and met4
+pins would then lie across their layers' preferred directions. The array sits
+west of the centre.
+
+The units are placed by region as follows.
+
+==========================  ======================================================
+Region                      Contents
+==========================  ======================================================
+West of the array           ingress receiver, polling arbiter, ingress FIFO,
+                            write side of the FIFO manager
+East of the array           pair capture registers, convergence, DIP-4, framer,
+                            status receiver, credit table, scheduler, ``u_tag``
+South edge                  ring node, register handshake, reset synchronizers,
+                            test ports
+Beside its readers          register file
+Northeast, within 300 um    SPI-4.2 output and status input registers
+==========================  ======================================================
+
+Each pair's read pins get their capture registers or a buffer within about
+150 um, because ``dout1`` drives at most 27.6 fF.
+
+Pins
+----
+
+The pins are placed by edge as follows.
+
+=============================================  =======================================
+Pins                                           Edge
+=============================================  =======================================
+``ing_*``, ``ing_clk``                         west
+``spi_tdat``, ``spi_tctl``, ``spi_tstat``      north half of the east edge in the base
+                                               revision, north edge after the ECO
+``ring_*``, ``ring_clk``, ``scan_*``,          south
+``test_mode``
+``core_rst_n``, ``ing_rst_n``, ``ring_rst_n``  south
+``core_clk``                                   southwest corner
+=============================================  =======================================
+
+The ECO revision moves the SPI-4.2 data, control and status pins to the north
+edge, bits ascending from west to east, and leaves every other pin, the clock
+tree, the SRAM placement, the power grid and the outline unchanged. A band of
+about 100 um along the north edge, east of the array, is kept at low placement
+density in the base revision, so that the north pins, their buffers and the
+rerouted nets fit there.
+
+Clock tree
+==========
+
+The ``core_clk`` pin is at the southwest corner, while most of its loads (the
+SRAMs, the egress units and the SPI-4.2 registers) lie east and north, up to
+about 5 mm of route from the pin. At the stock tree builder's buffer spacing a
+tree costs about 0.75 to 1.1 ns/mm at ss, which would exceed the insertion cap.
+The upper levels are therefore built by script. A trunk of ``clkbuf_16``
+repeaters about 1.2 mm apart runs on met3 and met4 with double width and
+spacing. A branch to the west region is taken near the pin with delay matched
+to the trunk, and the tree builder is left only leaf clusters of 300 um or
+less. The SRAM clock pins join the register tree.
+
+The insertion delay of ``core_clk`` is budgeted per level at ss as follows.
+
+=========  ===========
+Level      Budget
+=========  ===========
+Trunk      2.1 ns
+Branch     0.5 ns
+Leaf       0.45 ns
+Total      3.05 ns
+=========  ===========
+
+The insertion delay must stay at or below 3.5 ns and the skew at or below
+0.7 ns at every corner, counting the SRAM clock pins. The port registers
+(SPI-4.2, ingress and ring) must arrive within 0.4 ns of their clock's mean
+arrival at every corner, because sign-off holds them to 0.5 ns and the ECO
+freezes the tree. The budgets are estimates until the first tree is built.
+
+Power grid
+==========
+
+The grid uses met1 rails, vertical met4 straps and horizontal met5 straps.
+Each SRAM's ring is joined by met5 straps that cross the macro. The grid is fed
+at the ends of the met5 straps on the west and east edges, where the chip's
+straps continue, and those points are the sources for the IR-drop analysis.
+Signals route on met1 to met4 only.
+
+The static IR drop must stay at or below 3 % of the supply on each rail, with
+every SRAM taken at 8 mW. The block is one level, so the whole budget is spent
+inside it.
+
+Test
+====
+
+Every flop is a scan flop. Each chain stays within one clock domain, holds at
+most 900 flops, which keeps a margin to the limit of 1,000, and never ends on
+the first stage of a synchronizer. The number of chains is ``SCAN_CHAINS``,
+12 by default, and is set at the first synthesis. Flops are swapped for scan
+flops after the floorplan and stitched by location after a first global
+placement.
+
+The clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells whose test enable is
+``scan_en`` or ``test_mode``. In shift mode ``test_mode`` and ``scan_en`` are
+1, all three clock pins carry a 20 MHz shift clock, and the resets are held
+inactive. Each scan output is gated by ``scan_en``, so it is constant 0 in
+functional mode and needs no timing exception there.
+
+Changes from the architecture plan
+==================================
+
+The design differs from the first architecture plan in three points.
+
+* The plan charged each grant the largest cost of its burst and refunded the
+  difference when the tag showed an earlier packet end. The head tag of each
+  channel is now kept in a register, so a burst's exact length is known when
+  it is planned, and credit is charged block by block as it is sent, with no
+  refunds.
+* Packets start at even word indices, with one pad word at most per packet,
+  so SRAM rows never mix packets and the read path needs no realignment.
+* The plan released each reset through a synchronizer but asserted it
+  asynchronously. Every reset is now synchronized at assertion as well, and used
+  as a synchronous reset within its domain.
