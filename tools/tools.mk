@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------
+# tools.mk : tool commands, synthesis, equivalence and bench rules
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Tool commands
+# ----------------------------------------------------------------------
+
+SYNTH_TOOL      ?= gatesyn
+SYNTH_THREADS   ?= 8
+PNR             ?= laypnr
+PNR_THREADS     ?= 8
+PNR_RUN          = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+SIM             ?= poppy
+SIM_THREADS     ?= 4
+EQCHECK         ?= eqcheck
+EQCHECK_THREADS ?= 8
+EQCHECK_WALL_S  ?= 3600
+VERILATOR       ?= verilator
+PYTHON          ?= python3
+
+# ----------------------------------------------------------------------
+# Design files, from design.json
+# ----------------------------------------------------------------------
+
+DESIGN_JSON     := design.json
+design_field     = $(shell $(PYTHON) -c 'import json; d=json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
+RTL_FILES       := $(call design_field,d["files"])
+BENCH_TOP       := $(call design_field,[d["bench"]["top"]])
+BENCH_FILES     := $(call design_field,d["bench"]["files"])
+SDC_FILE        := constraints/ajman_agg.sdc
+
+# RTL parameters for trial builds only (CHANNELS=56); sign-off uses the RTL defaults.
+SYNTH_PARAMS    ?=
+
+SYNTH_KIT       := $(PDK_ROOT)/sky130A/libs.ref
+SYNTH_SLOW_LIB  := $(SYNTH_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SYNTH_SRAM_LIBS := $(SYNTH_KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                   $(SYNTH_KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(DESIGN_JSON)
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	set -o pipefail; \
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
+	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(SYNTH_TOOL) counts --lib $(SYNTH_SLOW_LIB) $(addprefix --macro-lib ,$(SYNTH_SRAM_LIBS)) --top $(TOP) \
+	    -o $(SYNTH_DIR)/counts.txt $@
+	$(PYTHON) tools/cell_summary.py $(SYNTH_DIR)/counts.txt | tee $(SYNTH_DIR)/summary.txt
+
+# ----------------------------------------------------------------------
+# Equivalence against the RTL
+# ----------------------------------------------------------------------
+
+EQ_DIR          := $(BUILD)/eqcheck
+EQ_FLOW_NETLIST ?= $(BUILD)/pnr/$(TOP)_placed.v
+EQ_CLOCKS       := core_clk ing_clk ring_clk
+EQ_LIB_FLAGS    := --lib $(SYNTH_SLOW_LIB) $(addprefix --lib ,$(SYNTH_SRAM_LIBS))
+EQ_JOB_FLAGS     = --top $(TOP) $(EQ_LIB_FLAGS) $(addprefix --clock ,$(EQ_CLOCKS)) \
+                   --wall $(EQCHECK_WALL_S) --threads $(EQCHECK_THREADS)
+
+# A job: folder, netlist, then the extra job flags and reference flags.
+define eqcheck_run
+	$(PYTHON) tools/eqcheck_job.py --work $(1) --netlist $(2) --hints $(SYNTH_DIR)/stages $(EQ_JOB_FLAGS) $(3)
+	$(SYNTH_TOOL) ref --top $(TOP) $(EQ_LIB_FLAGS) $(addprefix -G,$(SYNTH_PARAMS)) $(4) \
+	    -o $$(realpath $(1))/in/ref.v --findings $$(realpath $(1))/in/ref.findings $(RTL_FILES)
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+endef
+
+.PHONY: equiv equiv-synth equiv-flow
+equiv: equiv-synth
+
+equiv-synth: $(SYNTH_NETLIST)
+	@mkdir -p $(EQ_DIR)/synth
+	$(call eqcheck_run,$(EQ_DIR)/synth,$(SYNTH_NETLIST),--constant scan_en=0,)
+
+# The layout's netlist carries stitched chains: scan_en is held low and the
+# scan outputs, which the RTL ties low, are taken off both designs.
+equiv-flow: $(SYNTH_NETLIST) $(EQ_FLOW_NETLIST)
+	@mkdir -p $(EQ_DIR)/flow
+	$(call eqcheck_run,$(EQ_DIR)/flow,$(EQ_FLOW_NETLIST),--constant scan_en=0 --strip scan_out,--remove-port scan_out)
+
+# ----------------------------------------------------------------------
+# Bench runs for local use
+# ----------------------------------------------------------------------
+
+BENCH_DIR     := $(BUILD)/bench
+BENCH_SEED    ?= 1
+BENCH_PERIOD  := 12.8
+BENCH_MODELS  := $(addprefix -v ,$(SYNTH_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+                   $(SYNTH_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+                   $(SYNTH_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(SYNTH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v)
+BENCH_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+BENCH_ONLY    ?=
+bench_runs     = $(if $(BENCH_ONLY),echo "$(BENCH_ONLY)",$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+
+.PHONY: bench bench-verilator
+bench:
+	@mkdir -p $(BENCH_DIR)
+	$(bench_runs) | while read -r words; do \
+	    echo "== $$words"; \
+	    $(SIM) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) --seed $(BENCH_SEED) $(BENCH_DEFINES) \
+	        $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) $$words +period_ns=$(BENCH_PERIOD) || exit 1; \
+	done
+
+bench-verilator:
+	@mkdir -p $(BENCH_DIR)/verilator
+	$(VERILATOR) --binary --timing -j $(SIM_THREADS) -Wno-fatal --top-module $(BENCH_TOP) $(BENCH_DEFINES) \
+	    -Mdir $(BENCH_DIR)/verilator -o bench $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES)
+	$(bench_runs) | while read -r words; do \
+	    echo "== $$words"; \
+	    $(BENCH_DIR)/verilator/bench $$words +period_ns=$(BENCH_PERIOD) || exit 1; \
+	done
