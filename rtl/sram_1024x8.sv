@@ -1,0 +1,38 @@
+// ----------------------------------------------------------------------
+// sram_1024x8.sv : 1024x8 two-port SRAM, write port and read port
+// ----------------------------------------------------------------------
+
+module sram_1024x8 (
+  input  logic        clk,
+  input  logic        wr_en,
+  input  logic [9:0]  wr_addr,
+  input  logic [7:0]  wr_data,
+  input  logic        rd_en,
+  input  logic [9:0]  rd_addr,
+  output logic [7:0]  rd_data
+);
+
+  logic        wr_csb;
+  logic        rd_csb;
+  logic [7:0]  port0_unused;
+
+  assign wr_csb = ~wr_en;
+  assign rd_csb = ~rd_en;
+
+  // Port 0 only writes, whole words. Port 1 only reads, and its data is
+  // valid after the falling edge of the read cycle.
+  sky130_sram_1kbyte_1rw1r_8x1024_8 u_macro (
+    .clk0   (clk),
+    .csb0   (wr_csb),
+    .web0   (wr_csb),
+    .wmask0 (1'b1),
+    .addr0  (wr_addr),
+    .din0   (wr_data),
+    .dout0  (port0_unused),
+    .clk1   (clk),
+    .csb1   (rd_csb),
+    .addr1  (rd_addr),
+    .dout1  (rd_data)
+  );
+
+endmodule
