@@ -196,13 +196,13 @@ set_false_path -hold -from $room_flags -to $room_flags_in
 set ing_reset_state   [get_cells {u_ing_reset.in_reset*}]
 set ing_reset_in      [get_cells {u_core_sees_ing.meta*}]
 set core_reset_state  [get_cells {u_core_reset.in_reset*}]
-set core_reset_in     [get_cells {u_ing_sees_core.meta*}]
+set core_reset_in     [get_cells {u_ing_sees_core.meta* u_ring_sees_core.meta*}]
 
 # Ingress reset state into the core, a level through a synchronizer.
 set_max_delay $ing_period -ignore_clock_latency -from $ing_reset_state -to $ing_reset_in
 set_false_path -hold -from $ing_reset_state -to $ing_reset_in
 
-# Core reset state into the ingress domain, a level through a synchronizer.
+# Core reset state into the ingress and ring domains, a level through a synchronizer each.
 set_max_delay $core_period -ignore_clock_latency -from $core_reset_state -to $core_reset_in
 set_false_path -hold -from $core_reset_state -to $core_reset_in
 

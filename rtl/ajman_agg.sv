@@ -64,6 +64,7 @@ module ajman_agg #(
   logic ring_in_reset_unused;
   logic core_sees_ing_rst;
   logic ing_sees_core_rst;
+  logic ring_sees_core_rst;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -99,6 +100,13 @@ module ajman_agg #(
     .clk (ing_clk),
     .d   (core_in_reset),
     .q   (ing_sees_core_rst)
+  );
+
+  // The ring node turns away commands while the register file behind it is in reset.
+  sync_cell u_ring_sees_core (
+    .clk (ring_clk),
+    .d   (core_in_reset),
+    .q   (ring_sees_core_rst)
   );
 
   // ------------------------------------------------------------------
@@ -559,6 +567,7 @@ module ajman_agg #(
   // ------------------------------------------------------------------
 
   logic        ring_busy;
+  logic        ring_node_busy;
   logic [7:0]  ring_read_data;
   logic        ring_command;
   logic        hold_we;
@@ -577,13 +586,15 @@ module ajman_agg #(
     .ring_fin  (ring_fin),
     .ring_dout (ring_dout),
     .ring_fout (ring_fout),
-    .busy      (ring_busy),
+    .busy      (ring_node_busy),
     .read_data (ring_read_data),
     .command   (ring_command),
     .hold_we   (hold_we),
     .hold_addr (hold_addr),
     .hold_data (hold_data)
   );
+
+  assign ring_node_busy = ring_busy | ring_sees_core_rst;
 
   reg_cdc u_reg_cdc (
     .ring_clk   (ring_clk),

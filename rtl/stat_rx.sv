@@ -41,6 +41,7 @@ module stat_rx #(
   logic                  odd_q;
   logic [1:0]            parity_q;
   logic                  framed_q;
+  logic                  all_ones_q;
   logic                  sync_q;
   logic                  good_q;
   logic [1:0]            bad_q;
@@ -79,7 +80,8 @@ module stat_rx #(
   // Without this, an all-STARVING frame (DIP-2 of 11) can lock one slot late.
   assign hunt_restart = is_calendar && !sync_q && framing_seen;
   assign stage_slot   = is_calendar && !hunt_restart;
-  assign frame_good   = is_dip2 && framed_q && (tstat_q == ~parity_q);
+  // A frame of nothing but 11 is the network processor asking for training, never status.
+  assign frame_good   = is_dip2 && framed_q && !all_ones_q && (tstat_q == ~parity_q);
 
   assign commit       = frame_good && (sync_q || good_q);
   assign sync_lost    = is_dip2 && sync_q && !frame_good && (bad_q == 2'd3);
@@ -103,6 +105,7 @@ module stat_rx #(
       odd_q         <= 1'b1;
       parity_q      <= 2'b00;
       framed_q      <= 1'b0;
+      all_ones_q    <= 1'b0;
       sync_q        <= 1'b0;
       good_q        <= 1'b0;
       bad_q         <= 2'd0;
@@ -139,7 +142,11 @@ module stat_rx #(
         odd_q    <= 1'b1;
         parity_q <= 2'b00;
         framed_q <= framing_seen;
+        all_ones_q <= 1'b1;
       end else if (is_calendar) begin
+        if (!framing_seen) begin
+          all_ones_q <= 1'b0;
+        end
         if (entry_q == cal_len) begin
           entry_q <= '0;
           rep_q   <= rep_q + 4'd1;
