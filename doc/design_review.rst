@@ -10,8 +10,10 @@ The table holds every fault found by working concrete cases through the
 architecture plan, with its severity, the fix or the reason for none, and the
 testbench run or project script that covers it. Rows DR-1 to DR-10 come from
 the design review of the plan, and rows DR-11 to DR-15 from a second reading of
-the credit, polling and reset cases. Cycles in the failing cases are core
-cycles counted from the DIP-2 slot in the status input register.
+the credit, polling and reset cases. Row DR-16 is an architecture change that
+the testbench found after the RTL was written. Cycles in the failing cases are
+core cycles counted from the DIP-2 slot in the status input register, and
+ingress cycles where the case is on the ingress bus.
 
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
 | ID    | Failing case                         | Severity | Fix, or reason for none                  | Covered by             |
@@ -27,17 +29,17 @@ cycles counted from the DIP-2 slot in the status input register.
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
 | DR-2  | A segment ending in EOP is followed  | medium   | Up to two selections, for different      | runs workload and poll |
 |       | by a one-word segment of the only    |          | channels, wait behind the segment in     |                        |
-|       | pending selection, and one data      |          | progress.                                |                        |
+|       | pending selection, and one data      |          | progress. DR-16 raises this to three.    |                        |
 |       | cycle is lost while 63 channels hold |          |                                          |                        |
 |       | data.                                |          |                                          |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
-| DR-3  | Channel 33, HUNGRY with MaxBurst2 of | medium   | The channel of the active burst is       | run credit and the     |
-|       | one block, is granted at cycle 3 and |          | masked until 2 cycles after its burst    | pipeline protocol      |
-|       | again at cycle 5 from an eligibility |          | ends, credit is checked again at every   | model                  |
-|       | that still shows the old credit, so  |          | burst start and block, and each block is |                        |
-|       | 32 bytes leave against 16 bytes of   |          | charged as it is sent. A commit that     |                        |
-|       | credit.                              |          | meets a charge sets the new value minus  |                        |
-|       |                                      |          | 1.                                       |                        |
+| DR-3  | Channel 33, HUNGRY with MaxBurst2 of | medium   | The channel of the active burst and a    | run credit and the     |
+|       | one block, is granted at cycle 3 and |          | channel whose row event is not yet       | pipeline protocol      |
+|       | again at cycle 5 from an eligibility |          | applied are masked, credit is checked    | model                  |
+|       | that still shows the old credit, so  |          | again at every burst start and block,    |                        |
+|       | 32 bytes leave against 16 bytes of   |          | and each block is charged as it is sent. |                        |
+|       | credit.                              |          | A commit that meets a charge sets the    |                        |
+|       |                                      |          | new value minus 1.                       |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
 | DR-4  | A channel held SATISFIED is selected | high     | A channel is held until its segment      | run watermark          |
 |       | again while its first segment is     |          | shows in its room flag (16 ingress       |                        |
@@ -121,4 +123,12 @@ cycles counted from the DIP-2 slot in the status input register.
 |       | been sent in bursts without EOP, so  |          | data and is kept in the watermark        |                        |
 |       | no stored word is left to carry the  |          | margin.                                  |                        |
 |       | EOP abort.                           |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-16 | With two pending selections, two     | medium   | Up to three selections, for different    | runs workload and poll |
+|       | one-word segments in a row leave an  |          | channels, wait behind the segment in     |                        |
+|       | idle ingress cycle. The replacement  |          | progress, and a segment frees its place  |                        |
+|       | for a segment whose last word is on  |          | in the cycle in which its last word is   |                        |
+|       | the pins in cycle u brings data from |          | in the input register. The mapper model  |                        |
+|       | cycle u + 4 at the earliest, and the |          | accepts three pending selections.        |                        |
+|       | workload run measured 99.845 %.      |          |                                          |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+

@@ -86,7 +86,7 @@ selects channel ``ing_addr``, and the selection takes the place of that cycle's
 poll. The arbiter chooses as follows, from its PAV, hold and room vectors.
 
 * A channel is a candidate when its PAV is set, its room flag is set and it is
-  not held. If there is a candidate and fewer than 3 selections are
+  not held. If there is a candidate and fewer than 4 selections are
   outstanding, the first candidate at or after the select pointer is selected.
   Its hold is set, its PAV is cleared, it joins the queue of outstanding
   selections, and the select pointer moves to the channel after it.
@@ -94,12 +94,21 @@ poll. The arbiter chooses as follows, from its PAV, hold and room vectors.
   has room, no hold and no PAV, or the poll pointer itself if no channel
   qualifies. The poll pointer moves to the channel after the one polled.
 * While the ingress domain is in reset or sees the core in reset, the block
-  drives ``ing_sel`` = 0 and ``ing_addr`` = 0, and no poll or selection state
-  changes.
+  drives ``ing_sel`` = 0 and ``ing_addr`` = 0, and the pointers do not move.
+  During a core reset no poll takes effect, but holds are still released on
+  time and answers to polls issued before the reset still update PAV.
 
-A channel is held from its selection until 16 ingress cycles after the last
-word of its segment was in the ingress input register, so it is never selected
-again within 16 cycles of that word being on the pins. The Ajman-AGG
+At the pins, a selection is outstanding from the cycle in which it is on the
+pins up to and including the cycle in which the last word of its segment is on
+the pins. A selection is on the pins in a cycle only if fewer than four were
+outstanding in the cycle before, so at most four are outstanding (the segment
+in progress and three pending), and a segment whose last word is on the pins
+in cycle u can be replaced by a selection on the pins in cycle u + 2. The
+mapper must accept three selections pending behind the segment in progress.
+
+A channel is held from its selection until the end of cycle u + 17, where u is
+the cycle in which the last word of its segment is on the pins, so its next
+selection is on the pins in cycle u + 19 at the earliest. The Ajman-AGG
 Specification, section 4, derives this delay.
 
 PAV answers
@@ -161,10 +170,12 @@ because the core reads one word per core cycle.
 Packet handling
 ---------------
 
-Each word of channel c is handled by the first rule below that applies. Rule 1
-is applied in the ingress domain and the others in the core. The channel state is the open flag (a packet started and not yet ended), the
-drop flag (words are dropped until the next SOP), the packet error flag, the
-fill of the channel FIFO and the number of tags in use.
+Each word of channel c is handled by the first rule below that applies. The
+ingress domain marks a word for rule 1 when it enters the ingress FIFO, and
+the core applies every rule. The channel state is the open flag (a packet
+started and not yet ended), the drop flag (words are dropped until the next
+SOP), the packet error flag, the fill of the channel FIFO and the number of
+tags in use.
 
 ====  ======================================  ================================================  ================
 Rule  Condition                               Action                                            Counter
@@ -173,10 +184,10 @@ Rule  Condition                               Action                            
       arrives
 2     drop flag set, no SOP                   word discarded                                    none
 3     no packet open, no SOP                  word discarded, drop flag set                     ``CNT_PROTO``
-4     fill of 63 or more before the word, or  word not stored, and if a packet is open or this  ``CNT_OVERFLOW``
-      an EOP word with 15 tags in use         word has SOP, a filler word with an abort tag is  for each aborted
-                                              written, the packet is closed and the drop flag   packet
-                                              is set
+4     fill of 63 or more before the word, or  word not stored and drop flag set. If a packet    ``CNT_OVERFLOW``
+      an EOP word with 15 tags in use         is open, a filler word with an abort tag is
+                                              written and the packet is closed. An SOP word
+                                              that overflows is dropped without a filler.
 5     otherwise                               word stored                                       see below
 ====  ======================================  ================================================  ================
 
@@ -185,9 +196,19 @@ with SOP while a packet is open continues that packet and marks it errored, so
 the merged packet leaves with EOP abort. A stored EOP word writes a tag. The
 tag is an abort when the packet is marked errored (a parity error on any of
 its words, or an SOP inside it) or when the EOP word has ``ing_err``, and
-``CNT_ERRPKT`` counts that packet. Every
-word with a parity error is counted in ``CNT_PARITY``. Rule 4 never applies
-while every watermark is 48 words or less.
+``CNT_ERRPKT`` counts that packet.
+
+Rule 4 takes the fill with the channel's read pointer of the previous core
+cycle, which can only make it stricter, and counts a tag being written in the
+same cycle among the tags in use. Rule 4 never applies while every watermark is
+48 words or less.
+
+``CNT_PROTO`` counts every word under rule 1 and every word under rule 3,
+which is one per drop start, because the words after it fall under rule 2 and
+are not counted. ``CNT_OVERFLOW`` counts
+every word under rule 4. ``CNT_PARITY`` counts every word with a parity error
+that reaches the core, whichever rule applies to it, and words flushed from
+the ingress FIFO by a reset are not counted.
 
 An ingress reset closes every open packet with a filler word and an abort tag,
 as the Ajman-AGG Specification, section 2.5, describes. These aborts are not
@@ -254,27 +275,33 @@ A channel is eligible for a burst when all of the following hold:
 
 * the status receiver is in SYNC,
 * its credit is above 0,
-* it is not masked (the channel of the active burst, and for 2 cycles after
-  its burst ends),
+* it is not masked (the channel of the active burst, and a channel whose
+  last issued row is not yet applied to its pointers, which takes one cycle),
 * it has data, which is a stored packet end whose tag is in the head register,
   or at least 4 stored words when no packet end is stored.
 
 Eligible channels are granted round robin, starting after the channel of the
-last burst that was started from an offer, and subject to the fresh
-restriction and the restart of a cut channel in the Ajman-AGG Specification,
-section 5. At the start of every
-block the burst goes on only if fewer than 4 blocks were sent, the channel's
-credit is above 0, no cut is pending, and either the packet end lies within the
-next 4 words or at least 4 words are stored. Each block charges one unit of
-credit. Otherwise the burst ends at that block boundary without EOP, and the
-next burst or an idle or training cycle can start in the same cycle.
+last burst started, a restart included, and subject to the fresh restriction
+and the restart of a cut channel in the Ajman-AGG Specification, section 5. No
+burst starts in the cycle in which a DIP-2 slot is in the status input
+register, so no payload control word is on ``spi_tdat`` 7 cycles after a DIP-2
+slot was on ``spi_tstat``. The first block of a burst skips the credit and cut
+tests, because the start checked the credit, so a payload control word is
+always followed by data. At the start of every later block the burst goes on
+only if fewer than 4 blocks were sent, the channel's credit is above 0, no cut
+is pending, and either the packet end lies within the next 4 words or at least
+4 words are stored. Each block charges one unit of credit. Otherwise the burst
+ends at that block boundary without EOP, and the next burst or an idle or
+training cycle can start in the same cycle.
 
 Packet ends
 -----------
 
 The last row of a packet carries m data words, where m depends on the number
 of valid bytes vb of the packet's last 32-bit word and on whether that row holds
-one or two 32-bit words. An aborted packet counts as vb = 4.
+one or two 32-bit words. An aborted packet counts as vb = 4, so it goes out
+with whole last words. A tag code of ``11`` is sent as an abort, and a byte
+count of 0 in a code ``01`` word is taken as 4.
 
 ==========  ============================  ============================  =======
 vb          m, row with one 32-bit word   m, row with two 32-bit words  EOPS
@@ -320,14 +347,15 @@ EOPS ``00`` and no data before it is ``16'h000F``.
 Training
 --------
 
-A training sequence is a run of 4 times ``T_train`` words, taken four per
-cycle in wire order and numbered j from 0. Word 0 is an idle control word,
-which carries any pending EOPS and the DIP-4 over the data before it. Words 1
-to 20 times ALPHA repeat a pattern of 10 training control words ``16'h0FFF``
-(``spi_tctl`` = 1) and 10 training data words ``16'hF000`` (``spi_tctl`` = 0),
-so word j is a training control word when ``(j - 1) mod 20`` is below 10. The
-remaining words are idle control words. ALPHA is the register of that name
-(0 is taken as 1), latched when the sequence starts. The Ajman-AGG
+A training sequence takes ``T_train = 5 * ALPHA + 1`` cycles, which carry
+``20 * ALPHA + 4`` words, four per cycle in wire order, numbered j from 0. Word
+0 is an idle control word, which carries any pending EOPS and the DIP-4 over
+the data before it. Words 1 to 20 times ALPHA repeat a pattern of 10 training
+control words ``16'h0FFF`` (``spi_tctl`` = 1) and 10 training data words
+``16'hF000`` (``spi_tctl`` = 0), so word j is a training control word when
+``(j - 1) mod 20`` is below 10. The last 3 words are idle control words of pad
+(``16'h000F`` each). ALPHA is the register of that name (0 is taken as 1),
+latched when the sequence starts. The Ajman-AGG
 Specification, section 7, gives the rule for placing training.
 
 Idle and reset
@@ -376,10 +404,13 @@ Slot       Status
 ``00``     STARVING
 ``01``     HUNGRY
 ``10``     SATISFIED
-``11``     SATISFIED in a calendar slot
+``11``     SATISFIED in a calendar slot in SYNC
 =========  ==========================================
 
-When a channel has several slots in a frame, its last slot counts.
+When a channel has several slots in a frame, its last slot counts. Slots count
+only in the frame that holds them, because every DIP-2 slot, good or bad, ends
+the frame's staging, so a bad frame sets no credit and leaves nothing for the
+next one.
 
 DIP-2
 -----
@@ -400,9 +431,14 @@ Synchronization
 ---------------
 
 The receiver is in HUNT after a core reset. In HUNT it takes a slot ``11`` as
-the framing slot of a candidate frame. A frame is good when it starts with
-``11`` where a framing slot is expected and its DIP-2 matches, and bad
-otherwise. The transitions at the DIP-2 slot of a frame are listed below.
+the framing slot of a candidate frame, and an ``11`` in a calendar slot starts
+the candidate frame again at that slot, with the good count at 0. The receiver
+therefore never locks one slot late on a frame whose DIP-2 is ``11``. A frame
+is good when it starts with ``11`` where a framing slot is expected, its DIP-2
+matches, and not all of its calendar slots are ``11``. A frame whose calendar
+slots are all ``11`` is the network processor's request for training, and it is
+bad in HUNT and in SYNC. The transitions at the DIP-2 slot of a frame are
+listed below.
 
 =====  ===================================  =============================================
 State  Frame                                Outcome
@@ -419,8 +455,8 @@ SYNC   fourth bad frame in a row            HUNT, ``CNT_DIP2`` + 1, ``CNT_SYNCLO
 
 In SYNC the receiver keeps the frame position and does not realign, so a bad
 frame is counted once, at the slot where its DIP-2 is expected. ``STATUS``
-bit 0 is 1 in SYNC. While the receiver is not in SYNC, the framer sends
-training back to back and starts no burst.
+bit 0 is 1 in SYNC. While the receiver is not in SYNC, no burst starts and the
+framer sends training as the Ajman-AGG Specification, section 7, places it.
 
 Commit timing at the pins
 -------------------------
@@ -434,17 +470,23 @@ DIP-2 slot is on ``spi_tstat``, the timing at the pins is as below.
 Event                                                      Cycle
 =========================================================  =========
 DIP-2 slot on ``spi_tstat``                                0
-earliest block charged to the new credit, first row on     7
+earliest block charged to the new credit, first row on     6
 ``spi_tdat``
+latest row granted on the credit before the frame          8
 payload control word of the first burst granted under the  10
 frame
 first data word of that burst                              11
 bound for the first word of that burst                     12
 =========================================================  =========
 
-A block whose first row leaves earlier than cycle 7 was charged to the credit
-before the frame. The same timing applies to the clearing of every credit at a
-loss of synchronization.
+A block whose first row leaves before cycle 6 was charged to the credit before
+the frame. A block charged in the cycle of the commit takes its unit from the
+new value. A block whose first row leaves in cycle 7 or earlier was granted on
+the credit before the frame, even where it is charged to the new one, so data
+on ``spi_tdat`` up to cycle 8 may have been sent under the previous frame's
+credit. A credit check of the network processor must allow for this window.
+The same timing applies to the clearing of every credit at a loss of
+synchronization.
 
 Configuration ring
 ==================
@@ -476,7 +518,8 @@ it is in the node's input register, which is two cycles after it was on
 ``ring_din``, and a frame with op ``01`` or ``10`` is changed as follows.
 
 * With hop not 0, byte 0 is forwarded with hop - 1 and the rest unchanged.
-* With hop 0 while the node is busy, byte 0 is forwarded as ``8'h00`` (the
+* With hop 0 while the node is busy, or while the ring domain sees the core
+  in reset through its synchronizer, byte 0 is forwarded as ``8'h00`` (the
   command is rejected) and the rest unchanged.
 * With hop 0 while the node is not busy, the command is executed and byte 0 is
   forwarded as ``8'hC0``. A write latches the address and the data when byte 3
@@ -484,23 +527,32 @@ it is in the node's input register, which is two cycles after it was on
   starts the access, and replaces byte 3 with the node's read-data register.
 
 Frames with op ``00`` or ``11`` pass unchanged, and so do bytes with
-``ring_fin`` = 0 that do not belong to a frame started by ``ring_fin`` = 1.
+``ring_fin`` = 0 that do not belong to a frame started by ``ring_fin`` = 1. A
+byte with ``ring_fin`` = 1 always starts a new frame. A command whose frame is
+cut short this way is not performed, although its byte 0 has already been
+forwarded as executed.
 
 Register access
 ---------------
 
 The node passes each access to the core with a four-phase request and
-acknowledge handshake. The core performs the access when it sees the request
-rise. A write updates the register, and a read copies the register value into
-a read buffer. The core then raises the acknowledge, the node takes the read
-buffer into its read-data register and lowers the request, the core lowers the
-acknowledge, and the node is no longer busy when it sees the acknowledge low.
-The node is busy from the execution of a command until then.
+acknowledge handshake. It raises the request when byte 3 of the command is in
+its input register, for reads and writes. When the core first sees the request,
+it copies the address, data and direction into its own registers, and it
+performs the access one cycle later. A write updates the register, and a read
+loads the register value into a read buffer, which changes only on reads. The
+acknowledge rises together with the read data. The node then takes the read
+buffer into its read-data register (for a read) and lowers the request, the
+core lowers the acknowledge, and the node is no longer busy when it sees the
+acknowledge low. The node is busy from the execution of a command until then.
+A core reset while the request is up clears the acknowledge, and the access is
+performed again after the reset.
 
 Reads are posted. A read returns in byte 3 the data of the previous read
 executed by this node, so a read of X followed by any read returns the value of
-X. The read-data register is 0 after a ring reset. A command is accepted when byte 0 of its frame reaches the node at least 16
-ring cycles after byte 0 of the previous command executed by this node. A
+X, whatever writes come between. The read-data register is 0 after a ring
+reset. A command is accepted when byte 0 of its frame reaches the node at least
+16 ring cycles after byte 0 of the previous command executed by this node. A
 command that comes sooner may be rejected.
 
 Registers
@@ -522,21 +574,25 @@ Address             Name               Bits   Reset         Access  Use
 ``0x201``           ``CAL_M``          3:0    0             RW      calendar repetitions M minus 1
 ``0x202``           ``DATA_MAX_T_LO``  7:0    ``0x00``      RW      DATA_MAX_T bits 7:0
 ``0x203``           ``DATA_MAX_T_HI``  7:0    ``0x10``      RW      DATA_MAX_T bits 15:8, in core cycles
-``0x204``           ``ALPHA``          3:0    1             RW      training repetitions, 0 taken as 1
-``0x210``           ``CNT_PARITY``     7:0    0             RC      ingress words with a parity error
+``0x204``           ``ALPHA``          3:0    1             RW      training repetitions, 0 taken as 1 but read
+                                                                    back as written
+``0x210``           ``CNT_PARITY``     7:0    0             RC      ingress words with a parity error that reach
+                                                                    the core, discarded words included
 ``0x211``           ``CNT_ERRPKT``     7:0    0             RC      packets sent with EOP abort for ``ing_err``,
                                                                     parity or SOP inside a packet
-``0x212``           ``CNT_OVERFLOW``   7:0    0             RC      packets aborted by overflow
-``0x213``           ``CNT_PROTO``      7:0    0             RC      protocol drops, rules 1 and 3 of section 2.5
-``0x214``           ``CNT_DIP2``       7:0    0             RC      bad status frames in SYNC
+``0x212``           ``CNT_OVERFLOW``   7:0    0             RC      words under rule 4 of section 2.5 (overflow)
+``0x213``           ``CNT_PROTO``      7:0    0             RC      words under rules 1 and 3 of section 2.5
+``0x214``           ``CNT_DIP2``       7:0    0             RC      bad status frames in SYNC, the one that loses
+                                                                    sync included
 ``0x215``           ``CNT_SYNCLOSS``   7:0    0             RC      losses of status synchronization
 ``0x216``           ``STATUS``         0      0             RO      1 while the status receiver is in SYNC
 ==================  =================  =====  ============  ======  ===============================================
 
 RW registers are read and written. RO registers ignore writes. The RC counters
-saturate at 255, and a write of any value clears them. The two halves of
-DATA_MAX_T are written separately, and each write takes effect on its own. A
-DATA_MAX_T of 0 disables the periodic training. The configuration must meet the
+saturate at 255, and a write of any value clears them. No counter counts the
+aborts of an ingress reset. The two halves of DATA_MAX_T are written
+separately, and each write takes effect on its own. A DATA_MAX_T of 0 disables
+the periodic training. The configuration must meet the
 bounds on the frame period, ALPHA and DATA_MAX_T in the Ajman-AGG
 Specification, section 7.
 
@@ -589,21 +645,22 @@ Ingress, ``ing_rst_n``          ``ing_enb_n`` = 1, ``ing_sel`` = 0 and          
                                 ``ing_addr`` = 0, words are discarded, and the  clear, and words need a new selection
                                 mapper drops its selections
 Ingress, ``core_rst_n``         ``ing_enb_n`` = 1, ``ing_sel`` = 0 and          outstanding selections are served, and words
-                                ``ing_addr`` = 0, and selections and holds are  of packets that started before are dropped
-                                kept                                            until SOP
-SPI-4.2 data, ``core_rst_n``    four idle control words                         training back to back until the receiver is in
-                                                                                SYNC
+                                ``ing_addr`` = 0, selections are kept, and      of packets that started before are dropped
+                                holds are released on time                      until SOP
+SPI-4.2 data, ``core_rst_n``    four idle control words                         training, and no burst, until the receiver is
+                                                                                in SYNC
 SPI-4.2 status, ``core_rst_n``  slots are ignored                               the receiver starts in HUNT
 Ring, ``ring_rst_n``            ``ring_dout`` = 0 and ``ring_fout`` = 0, and    bytes are forwarded from the fourth ring cycle
                                 bytes are lost                                  after ``ring_rst_n`` rises
-Ring, ``core_rst_n``            bytes are forwarded, a command to the node      the waiting access is performed on the reset
-                                waits for the core, and later commands are      values
+Ring, ``core_rst_n``            bytes are forwarded, a command to the node      the waiting access is performed again, on the
+                                waits for the core, and later commands are      reset values
                                 rejected
 ==============================  ==============================================  ==============================================
 
-A write that the core performed before its reset took effect is lost with the
-other registers. A ring reset during an access leaves every register either
-with the written value or unchanged.
+A write whose request is still up when a core reset ends is applied again
+after the reset. A write whose handshake completed before the reset is lost
+with the other registers. A ring reset during an access leaves every register
+either with the written value or unchanged.
 
 Test mode
 =========

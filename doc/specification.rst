@@ -44,7 +44,9 @@ Channel FIFO               256 bytes       64 words of 32 bits
 Packet-end tags            16              per channel
 Burst length               64 bytes        at most, four 16-byte blocks
 Credit unit                16 bytes        one block
-Ingress acceptance         100 %           one word per ingress cycle
+Ingress acceptance         100 %           one word per ingress cycle, packets of
+                                           5 bytes or more
+Pending selections         3               behind the segment in progress
 Status to burst            12 cycles       at most, core cycles
 =========================  ==============  ====================================
 
@@ -84,8 +86,9 @@ pin through a two-stage synchronizer and uses the result as a synchronous
 reset, so both assertion and release take effect 2 to 3 cycles of the domain
 clock after the pin changes. No flop has an asynchronous set or clear, so no
 flop changes in mid-cycle and no pointer sees its enable drop during a clock
-edge. Port outputs go to their idle values through their D inputs. In test mode
-(``test_mode`` = 1) the reset pins drive the domain resets directly.
+edge. Port outputs go to their idle values through their D inputs. Data-path
+registers (data, addresses and the ring holding register) have no reset. In
+test mode (``test_mode`` = 1) the reset pins drive the domain resets directly.
 
 The core and the ingress domains also see each other's reset state. The ingress
 domain registers its internal reset state in a flop, and the core samples that
@@ -131,8 +134,10 @@ effect. A burst on the wire at that moment ends without EOP, and the framer
 then sends training until the status receiver is in SYNC again.
 
 While the ingress domain sees the core reset, the polling arbiter makes no
-selection, holds ``ing_enb_n`` high and keeps its outstanding selections and
-hold state, and the mapper keeps its selections. The core's read side of the
+selection, issues no poll that takes effect and holds ``ing_enb_n`` high. The
+rest of the ingress domain keeps working: holds are released on time, segments
+are tracked, PAV answers to polls already issued are taken, and the outstanding
+selections are kept, as are the mapper's. The core's read side of the
 ingress FIFO flushes continuously by setting its read pointer to the
 synchronized write pointer. When the core reset ends, words that arrive in the
 middle of a packet are dropped until the next SOP of their channel, because no
@@ -149,8 +154,9 @@ is not cleared, because the core samples it. It is cleared only while the core
 is in reset as well.
 
 The core, seeing the ingress reset, flushes the ingress FIFO continuously and
-runs the EOP-abort walk once. The walk visits channels 0 to 63 in order, one per
-core cycle, starting when ``core_sees_ing_rst`` is first 1. For every channel
+runs the EOP-abort walk once. The walk visits channels 0 to ``CHANNELS`` - 1 in
+order, one per core cycle, starting when ``core_sees_ing_rst`` is first 1, and
+the read side of the ingress FIFO stalls while it runs. For every channel
 with an open packet it writes one filler word (``32'h0``) at the channel's
 write pointer and an abort tag that points at it, closes the packet and drops
 that channel's words until its next SOP. The walk is not restarted during the
@@ -177,13 +183,16 @@ Ingress path
 ------------
 
 The ingress receiver registers every bus input and checks odd parity on every
-valid word. Each word enters the ingress FIFO as a 43-bit entry that holds the
-data (32 bits), the channel (6), SOP, EOP, the modulo (2), the packet error flag
-from ``ing_err`` and the parity error flag. The ingress FIFO has 16 entries of
-flops without reset and Gray-coded 5-bit pointers. Its read side delivers at
-most one word per core cycle to the FIFO manager. Because the core clock is
-faster than the ingress clock, the FIFO holds no backlog in normal traffic, and
-``ing_enb_n`` rises only at 12 entries.
+valid word. Each word is written into the ingress FIFO in the cycle in which it
+is in the input register, as a 45-bit entry that holds the data (32 bits), the
+channel (6), SOP, EOP, the modulo (2), the packet error flag from ``ing_err``,
+the parity error flag and the no-selection flag (``nosel``). A word that
+arrives with no selection outstanding crosses the FIFO with ``nosel`` set, and
+the core counts it in ``CNT_PROTO`` and never stores it. The ingress FIFO has
+16 entries of flops without reset and Gray-coded 5-bit pointers. Its read side
+delivers at most one word per core cycle to the FIFO manager. Because the core
+clock is faster than the ingress clock, the FIFO holds no backlog in normal
+traffic, and ``ing_enb_n`` rises only at 12 entries.
 
 Channel FIFOs
 -------------
@@ -218,8 +227,11 @@ Bits       Value   Meaning
 =========  ======  ===========================================================
 
 The head tag of each channel is kept in a per-channel register, so the
-scheduler knows where the next packet ends when it plans a burst. A tag written
-while the channel has no other tag goes straight into that register. When a
+scheduler knows where the next packet ends when it plans a burst. The EOP word
+is counted in the write pointer in the cycle in which its tag is written, and
+the tag write pointer advances one cycle later. A tag written while the channel
+has no other tag goes straight into the head register, and the scheduler's
+block check takes it from the tag write in that same cycle. When a
 burst consumes the head tag and a second tag is stored, the next one is read
 from the tag SRAM and arrives two cycles later. A channel whose head register is
 waiting for that read is not eligible for a grant.
@@ -251,12 +263,18 @@ Polling arbiter and hold
 The polling arbiter makes one decision per ingress cycle from registered room,
 PAV and hold vectors to a registered poll or selection. The candidates for a
 selection are the channels with PAV, room and no hold. A selection is made when
-there is a candidate, fewer than 3 selections are outstanding, and the ingress
-domain is running. Up to two selections, for different channels, can therefore
-wait behind the segment in progress, so that a change of channel costs no data
-cycle even after a one-word segment. The selected channel is the first
-candidate at or after the select pointer. Its hold is set and its PAV is
+there is a candidate, fewer than 4 selections are outstanding, and the ingress
+domain is running. A segment whose last word is in the input register frees its
+place in that same cycle. Up to three selections, for different channels,
+therefore wait behind the segment in progress. The selected channel is the
+first candidate at or after the select pointer. Its hold is set and its PAV is
 cleared.
+
+Three pending selections are needed to keep one-word segments back to back.
+When the last word of a segment is on the pins in cycle u, the selection that
+takes its place is on the pins in cycle u + 2 and brings its first word in
+cycle u + 4 at the earliest, so the words of cycles u + 1 to u + 3 must come
+from selections already made.
 
 When no selection is made, the arbiter polls the first channel at or after the
 poll pointer that has room, no hold and no PAV, or the poll pointer itself when
@@ -265,23 +283,25 @@ channel's hold was clear both when the poll was issued and when the answer
 arrives. An answer to a poll issued during a hold is ignored, and the channel
 is polled again after its hold ends.
 
-The hold of a channel is released ``HOLD_CYCLES`` = 16 ingress cycles after the
-last word of its segment was in the ingress input register. This delay must
-cover the path from that word to the synchronized room flag, listed below.
+The hold of a channel is cleared at the end of cycle T + 16 (``HOLD_CYCLES`` =
+16), where T is the ingress cycle in which the last word of its segment is in
+the input register, so the next selection of that channel is decided in cycle
+T + 17 at the earliest. The delay must cover the path from that word to the
+synchronized room flag, listed below.
 
 =========================================================  ==========================
 Step                                                       Cycles
 =========================================================  ==========================
-Input register to ingress FIFO write                       2 ingress
+FIFO write at the end of the input register cycle          1 ingress
 Gray pointer synchronizer into the core                    up to 3 core
-FIFO read, SRAM write and write pointer update             2 core
+FIFO read register, word handling, write pointer update    2 core
 Room flag register                                         1 core
 Room flag synchronizer into the ingress domain             up to 3 ingress
-Total (5 ingress + 6 core cycles, 141 ns)                  11 to 12 ingress
+Total (4 ingress + 6 core cycles, 128 ns)                  10 ingress
 =========================================================  ==========================
 
-The remaining 4 cycles cover the phase between the clocks and a word of backlog
-in the ingress FIFO.
+The remaining 6 cycles cover a word of backlog in the ingress FIFO and leave a
+margin.
 
 Credit
 ======
@@ -303,23 +323,36 @@ slot of a frame is in the status input register.
 * Commit and charge on one entry in one cycle. The credit becomes the new value
   minus 1, and never goes below 0.
 * No refund exists, so a credit never exceeds the MaxBurst value that set it.
-* Mask. The channel of the active burst is masked from eligibility, and stays
-  masked for 2 cycles after its burst ends, so that an eligibility computed
-  from old credit never grants it again.
+* Row events. The scheduler applies each row to the channel's read pointer,
+  tag read pointer, SOP flag and head register one cycle after it issues the
+  row. A tag is consumed at the first row of the final block.
+* Mask. The channel of the active burst and a channel whose row event is not
+  yet applied are masked from eligibility.
 * Fresh restriction. A commit passes the vector of channels that it made
   STARVING or HUNGRY (``fresh``). While any of them is eligible, the offer is
-  chosen only among them. The restriction ends when a burst starts from it, when
+  chosen only among them. The restriction ends when a burst starts from it or
+  a cut channel restarts, when
   none of them is eligible any more, or when the next commit replaces it.
 * Cut. A commit with a fresh channel ends the active burst at its next block
   boundary. The block in progress is completed and no new block starts.
 * Restart. When the channel of the cut burst is itself one of the fresh
   channels and still has credit and data at the block boundary, its next burst
-  starts there at once, without SOP, so that it does not wait out its mask.
-* Stale offers. The offers visible in cycles 1 and 2 were computed from the old
-  credit and are not used.
+  starts there at once, without SOP, because the mask keeps the active channel
+  out of the offer. A frame whose only fresh channel is the one being cut
+  therefore still meets the bound. The round-robin pointer moves past the
+  channel on a restart, as on any burst start.
+* Stale offers. After a commit with a fresh channel, the offers visible in
+  cycles 1 and 2 were computed from the old credit and are not used. The offer
+  is also not used in the cycle after a payload control token.
 * Burst start. Before a burst starts, the scheduler checks again that its
-  channel has credit and data, because a commit may have zeroed the credit
-  since the offer was made.
+  channel has credit and data and no row event pending, because a commit may
+  have zeroed the credit since the offer was made. No burst starts or restarts
+  while a DIP-2 slot is in the input register, because the commit at the end of
+  that cycle can withdraw the credit of the first block.
+* First block. The first block of a burst skips the credit test and the cut,
+  because the start checked both, so a payload control word is always followed
+  by data. Every later block is tested as in the interface specification,
+  section 3.3.
 
 Egress pipeline and the status-to-burst bound
 =============================================
@@ -338,12 +371,11 @@ Cycle  Stage
 1      new credit and fresh vector visible, eligibility computed
 2      eligibility register, round-robin offer computed
 3      offer register, credit and data checked again
-4      payload control token in the sequencer register, read addresses
-       registered
-5      SRAM read, data after the falling edge
-6      pair capture registers
-7      convergence of the four pairs into one 64-bit row
-8      framer lanes and DIP-4
+4      payload control token in the sequencer register
+5      SRAM port 1 select and address registers (``csb1``, ``addr1``)
+6      macro read at the rising edge, data after the falling edge
+7      pair capture registers
+8      row register (4:1 by pair), framer lanes and DIP-4 computed
 9      output register, payload control word on ``spi_tdat``
 10     first data word of the burst on ``spi_tdat``
 =====  ================================================================
@@ -352,12 +384,15 @@ The payload control word is on the pins 10 cycles after the DIP-2 slot, and
 the first data word 11 cycles after it, so the bound keeps 1 cycle of margin
 to the data and 2 to the control word. The figure
 ``status_to_burst_cycles`` is counted to the payload control word, for every
-committed frame that has a fresh channel with data.
+committed frame that has a fresh channel with data. A channel counts as having
+data for this figure only if it has 4 unread words, or a complete packet, that
+rows already issued have not claimed.
 
-The bound holds under load for two reasons. A burst in progress is cut at its
-next block boundary, and the block in progress needs at most one more row,
-which is issued in cycle 2 or 3, so the sequencer is free for the payload
-control token in cycle 4. A training sequence never starts where it could
+The bound holds under load for three reasons. A burst in progress is cut at
+its next block boundary, and the block in progress needs at most one more row,
+whose token is visible in cycle 2 or 3, so the sequencer is free for the
+payload control token in cycle 4. A cut channel that is itself fresh restarts
+at the boundary (section 5). A training sequence never starts where it could
 delay a grant (section 7).
 
 Every token takes the same pipeline whatever its type, so a token visible in
@@ -367,30 +402,36 @@ section 4.4, gives the resulting timing at the pins.
 Training
 ========
 
-The framer sends a training sequence of one idle control word and ALPHA
-repetitions of 10 training control words and 10 training data words, padded
-with idle control words to a whole number of cycles. A training sequence takes
-``T_train = ceil((1 + 20 * ALPHA) / 4)`` core cycles, which is 6 cycles for the
-reset value ALPHA = 1. The word format is given in the interface specification,
-section 3.6.
+The framer sends a training sequence of one idle control word, ALPHA
+repetitions of 10 training control words and 10 training data words, and 3
+idle control words of pad. A training sequence takes ``T_train = 5 * ALPHA + 1``
+core cycles, which is 6 cycles for the reset value ALPHA = 1. The word format
+is given in the interface specification, section 3.6.
+
+The status receiver gives the number of cycles until the next DIP-2 slot is in
+the input register (``slots_to_dip2``), from the length of the previous frame.
+It reads 511 in HUNT while no good frame is counted, and saturates at 511.
+A training sequence starts only when the sequencer is free (no burst active, or
+a burst ending at this block boundary) and ``slots_to_dip2 >= T_train``, in
+SYNC and out of it, so a training never covers a DIP-2 slot.
 
 A counter ``train_count`` counts core cycles since the last training started.
 Training is due when ``train_count >= DATA_MAX_T - LEAD``, with
-``LEAD = P + 24`` cycles, where ``P = L * M + 2`` is the status frame period in
-slots (calendar length L and repetitions M). A due training starts only when no
-burst is active and, while the status receiver is in SYNC, only when all of the
-following hold:
+``LEAD = P + 24`` cycles, where P is the frame period measured between the last
+two DIP-2 slots (``L * M + 2`` in SYNC, for calendar length L and repetitions
+M). In SYNC a training starts only when it is due and both of the following
+hold as well:
 
-* at least ``T_train`` cycles remain until the next DIP-2 slot is in the input
-  register,
 * at least 4 cycles have passed since the last DIP-2 slot was in the input
   register,
 * no fresh channel of the last commit is eligible.
 
 Once started, a training sequence runs on consecutive cycles and nothing
 interrupts it. While the status receiver is not in SYNC, from reset until SYNC
-and after a loss of synchronization, the framer sends training sequences back
-to back and no burst starts.
+and after a loss of synchronization, no burst starts and the framer sends
+training sequences back to back wherever they fit before the next DIP-2 slot.
+After the first good frame in HUNT, this leaves idle cycles before the DIP-2
+slot that can bring SYNC.
 
 The configuration must meet the two bounds below, which the testbench assumes.
 
@@ -425,20 +466,26 @@ Throughput
 
 The block must accept one ingress word in every ingress cycle with all channels
 active and the network processor granting credit. The ingress bus carries one
-word per 12.86 ns, and egress spends core cycles of 12.80 ns. A burst of 64
-bytes takes one cycle for its payload control word and 8 row cycles, 9 core
-cycles for 16 ingress words. A packet of w words (w of 16 or fewer) takes
-``1 + ceil(w / 2)`` core cycles against w ingress cycles. Acceptance is 100 %
-where ``1 + ceil(w / 2) <= 1.0047 * w``, which holds for every w of 2 or more,
-that is for every packet of 5 bytes or more, and so for any mix of such
-packets. Longer packets are split into 64-byte bursts and fare better. Training
-costs 6 of 4096 cycles at the reset values, within the 0.47 % by which the core
-clock is faster.
+word per 12.86 ns, and egress spends core cycles of 12.80 ns, so the core has
+1.0047 cycles for every ingress word.
 
-Packets of 1 to 4 bytes are a stated limitation. Each takes two core cycles,
-so a stream made only of such packets is accepted at about 50 %. A mix that
-contains them keeps 100 % while the core cycles that its packets need, summed,
-stay within 1.0047 times their ingress words, less the training share.
+The egress needs ``1 + ceil(w / 2)`` core cycles for a packet of w words (one
+cycle for the payload control word and one per SRAM row), and a packet longer
+than 16 words needs one such burst per 64 bytes. A full burst of 64 bytes
+takes 9 core cycles for 16 ingress words. Acceptance is 100 % where
+``1 + ceil(w / 2) <= 1.0047 * w``, which holds for every w of 2 or more, that
+is for every packet of 5 bytes or more, and so for any mix of such packets.
+Training costs 6 of 4096 cycles at the reset values, within the 0.47 % by
+which the core clock is faster.
+
+Packets of 1 to 4 bytes are a stated limitation. Each is one word and needs
+two core cycles, so a stream of such packets alone is accepted at about 50 %.
+A mix that contains them keeps 100 % while the core cycles that its packets
+need, summed, stay within 1.0047 times their ingress words, less the training
+share.
+
+On the ingress side, one-word segments follow each other without an idle
+cycle, because three selections can be pending (section 4).
 
 The figure ``ingress_accept_pct`` is the number of accepted ingress words over
 the number of ingress cycles in the steady window of the workload run, in
@@ -471,13 +518,16 @@ Tag address     ``{c[5:0], t[3:0]}`` for tag slot t (10 bits)
 ==============  ===================================
 
 Port 0 of every macro only writes, with every mask bit set, and port 1 only
-reads. A word is never read in the cycle in which it is written, because the
-read pointers only cover words counted in the fill, which is updated in the
-cycle after the write. The macros give read data after the falling edge of the
-read cycle. Each pair's 64 bits are captured at the next rising edge by a
-capture register placed beside the pair, only when that pair was read, and a
-4:1 multiplexer by pair then forms the row. The tag read for the head register
-uses port 1 of ``u_tag`` in the same way.
+reads. The fill counts a word from the cycle in which its SRAM write is
+applied, and a row reaches the read port two cycles after the scheduler issues
+it, so a word is never read in the cycle in which it is written. The write side
+sees a freed row one cycle after the row is read, so a new word never reaches a
+macro address in the cycle in which that address is read. The port 1 select
+and address are registered, and the macros give read data after the falling
+edge of the read cycle. Each pair's 64 bits are captured at the next rising
+edge by a capture register placed beside the pair, only when that pair was
+read, and a 4:1 multiplexer by pair then loads the row register. The tag read
+for the head register uses port 1 of ``u_tag`` in the same way.
 
 The macros have only a typical Liberty view. They are timed with a 10 % derate,
 and every figure that rests on them is an estimate.
@@ -606,15 +656,20 @@ flops after the floorplan and stitched by location after a first global
 placement.
 
 The clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells whose test enable is
-``scan_en`` or ``test_mode``. In shift mode ``test_mode`` and ``scan_en`` are
-1, all three clock pins carry a 20 MHz shift clock, and the resets are held
-inactive. Each scan output is gated by ``scan_en``, so it is constant 0 in
-functional mode and needs no timing exception there.
+``scan_en`` or ``test_mode``. The register file has one gate per group of 16
+per-channel or calendar registers (20 gates at 64 channels), each enabled by a
+write to its group and also during reset, so that the synchronous reset reaches
+the gated flops. The other settings and the counters are not gated. In shift
+mode ``test_mode`` and ``scan_en`` are 1, all three clock pins carry a 20 MHz
+shift clock, and the resets are held inactive. The RTL ties ``scan_out`` to 0,
+and the chains are stitched in the flow. Each scan output is gated by
+``scan_en``, so it is constant 0 in functional mode and needs no timing
+exception there.
 
 Changes from the architecture plan
 ==================================
 
-The design differs from the first architecture plan in three points.
+The design differs from the first architecture plan in four points.
 
 * The plan charged each grant the largest cost of its burst and refunded the
   difference when the tag showed an earlier packet end. The head tag of each
@@ -626,3 +681,6 @@ The design differs from the first architecture plan in three points.
 * The plan released each reset through a synchronizer but asserted it
   asynchronously. Every reset is now synchronized at assertion as well, and used
   as a synchronous reset within its domain.
+* The plan allowed two selections pending behind the segment in progress.
+  Three are allowed (section 4), because with two, two one-word segments in a
+  row left an idle ingress cycle.
