@@ -1,0 +1,163 @@
+# ----------------------------------------------------------------------
+# flow.mk : layout stages from floorplan to placement
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Kit and views
+# ----------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+PDK_ROOT      ?= /opt/pdk
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR  ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR      ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+SRAM_MACROS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+PNR_DIR       := $(BUILD)/pnr
+VIEWS_DIR     := $(PNR_DIR)/views
+MACRO_LEFS    := $(foreach m,$(SRAM_MACROS),$(VIEWS_DIR)/$(m).lef)
+MACRO_LIBS    := $(foreach m,$(SRAM_MACROS),$(VIEWS_DIR)/$(m)_TT_1p8V_25C.lib)
+LAYOUT_LIB    := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+# Synthesis hands over its netlist, the layout hands back a placed one
+LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
+LAYOUT_SDC     ?= constraints/$(TOP).sdc
+LAYOUT_MODE    ?= func
+PLACED_NETLIST := $(PNR_DIR)/$(TOP)_placed.v
+
+# ----------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------
+
+FLOW_COMMON   := flow/common.tcl flow/settings.tcl
+FLOW_ENV      := FLOW_DIR=$(CURDIR)/flow PNR_DIR=$(abspath $(PNR_DIR)) \
+                 PLATFORM_DIR=$(PLATFORM_DIR) \
+                 TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+                 CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                 MACRO_LEFS="$(abspath $(MACRO_LEFS))" \
+                 LIB_FILES="$(LAYOUT_LIB) $(abspath $(MACRO_LIBS))" \
+                 NETLIST=$(abspath $(LAYOUT_NETLIST)) FLOW_SDC=$(abspath $(LAYOUT_SDC)) \
+                 PLACED_NETLIST=$(abspath $(PLACED_NETLIST)) SIGNOFF_MODE=$(LAYOUT_MODE)
+
+# run_stage SCRIPT [VARIABLES]: one layout step in a session of its own
+define run_stage
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	$(FLOW_ENV) $(2) $(PNR_RUN) -log $(PNR_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1; \
+	status=$$?; \
+	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR|FAIL)' $(PNR_DIR)/logs/$(1).log; \
+	  echo "layout: $(1) failed, see $(PNR_DIR)/logs/$(1).log"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------
+# Run-time macro views
+# ----------------------------------------------------------------------
+
+$(MACRO_LEFS) $(MACRO_LIBS) &: flow/macro_views.py
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) flow/macro_views.py --out $(VIEWS_DIR) \
+	  --lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+	  --lib $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
+
+# ----------------------------------------------------------------------
+# Floorplan stages
+# ----------------------------------------------------------------------
+
+$(PNR_DIR)/2_1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(MACRO_LEFS) $(MACRO_LIBS) \
+                              flow/floorplan.tcl $(FLOW_COMMON)
+	$(call run_stage,floorplan)
+
+$(PNR_DIR)/2_2_macros.odb: $(PNR_DIR)/2_1_floorplan.odb flow/macros.tcl
+	$(call run_stage,macros)
+
+$(PNR_DIR)/2_3_pins.odb: $(PNR_DIR)/2_2_macros.odb flow/pins.tcl
+	$(call run_stage,pins)
+
+$(PNR_DIR)/2_4_grid.odb: $(PNR_DIR)/2_3_pins.odb flow/grid.tcl flow/supply_sources.toml
+	$(call run_stage,grid)
+
+$(PNR_DIR)/2_5_taps.odb: $(PNR_DIR)/2_4_grid.odb flow/taps.tcl
+	$(call run_stage,taps)
+
+# ----------------------------------------------------------------------
+# Scan and placement stages
+# ----------------------------------------------------------------------
+
+$(PNR_DIR)/3_1_scan_swap.odb: $(PNR_DIR)/2_5_taps.odb flow/scan_swap.tcl
+	$(call run_stage,scan_swap)
+
+$(PNR_DIR)/3_2_place_first.odb: $(PNR_DIR)/3_1_scan_swap.odb flow/place_first.tcl
+	$(call run_stage,place_first)
+
+$(PNR_DIR)/3_3_scan_stitch.odb: $(PNR_DIR)/3_2_place_first.odb flow/scan_stitch.tcl
+	$(call run_stage,scan_stitch)
+
+$(PNR_DIR)/3_4_place_global.odb: $(PNR_DIR)/3_3_scan_stitch.odb flow/place_global.tcl
+	$(call run_stage,place_global)
+
+$(PNR_DIR)/3_5_place_repair.odb: $(PNR_DIR)/3_4_place_global.odb flow/place_repair.tcl
+	$(call run_stage,place_repair)
+
+$(PNR_DIR)/3_6_place_detail.odb $(PNR_DIR)/3_6_place_detail.def $(PLACED_NETLIST) &: \
+    $(PNR_DIR)/3_5_place_repair.odb flow/place_detail.tcl
+	$(call run_stage,place_detail)
+
+# ----------------------------------------------------------------------
+# Reports, picture and checks
+# ----------------------------------------------------------------------
+
+CHECK_LEFS    := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                 $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+
+$(PNR_DIR)/reports/3_6_place.rpt: $(PNR_DIR)/3_6_place_detail.odb flow/report_place.tcl
+	$(call run_stage,report_place)
+
+# The router draws no picture, so the open OpenROAD renders the DEF
+$(PNR_DIR)/reports/3_6_place.png: $(PNR_DIR)/3_6_place_detail.def flow/picture.tcl
+	@mkdir -p $(PNR_DIR)/reports
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	  PICTURE_WIDTH=1600 openroad -no_splash -exit flow/picture.tcl \
+	  > $(PNR_DIR)/logs/picture.log 2>&1
+
+$(PNR_DIR)/logs/ci_checks.ok: $(PNR_DIR)/3_6_place_detail.odb flow/ci_checks.tcl
+	$(call run_stage,ci_checks,CHECK_STAGE=3_6_place_detail)
+	@touch $@
+
+$(PNR_DIR)/logs/check_floorplan.ok: $(PNR_DIR)/3_6_place_detail.def scripts/check_floorplan.py $(FLOW_COMMON)
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl \
+	  --lef $(CHECK_LEFS)
+	@touch $@
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases clean-pnr
+
+floorplan: $(PNR_DIR)/2_5_taps.odb
+
+place: $(PNR_DIR)/3_6_place_detail.def $(PNR_DIR)/reports/3_6_place.rpt \
+       $(PNR_DIR)/reports/3_6_place.png
+
+ci-flow: $(PNR_DIR)/logs/ci_checks.ok $(PNR_DIR)/logs/check_floorplan.ok check-floorplan-cases \
+         $(PNR_DIR)/reports/3_6_place.rpt
+
+check-floorplan: $(PNR_DIR)/logs/check_floorplan.ok
+
+# The good case must pass, and each bad case must fail the check that it
+# names in its own header
+check-floorplan-cases:
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_good.def \
+	  --settings tests/cases/floorplan_settings.tcl --lef $(CHECK_LEFS)
+	@for case in tests/cases/floorplan_bad_*.def; do \
+	  check=$$(sed -n 's/^# Must fail the floorplan check: //p' $$case); \
+	  if [ -n "$$check" ] && $(PYTHON) scripts/check_floorplan.py --def $$case --settings tests/cases/floorplan_settings.tcl \
+	       --lef $(CHECK_LEFS) | grep -x "FAIL $$check" > /dev/null; then \
+	    echo "$$case fails on $$check, as it must"; \
+	  else echo "$$case does not fail on '$$check'"; exit 1; fi; \
+	done
+
+clean-pnr:
+	rm -rf $(PNR_DIR)

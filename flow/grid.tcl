@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------
+# grid.tcl : power grid, SRAM supply joins and feed pins
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common.tcl
+
+load_stage 2_3_pins
+
+# ----------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------
+
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^vccd1$}
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^vssd1$}
+global_connect
+
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+define_pdn_grid -name core_grid -voltage_domains CORE
+add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer met4 -width $met4_strap_width \
+  -pitch $met4_strap_pitch -offset $met4_strap_offset
+add_pdn_stripe -grid core_grid -layer met5 -width $met5_strap_width \
+  -pitch $met5_strap_pitch -offset $met5_strap_offset -extend_to_boundary
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+# ----------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------
+
+# The met5 straps cross every SRAM and drop onto the met4 sides of its ring
+define_pdn_grid -name sram_grid -macro -voltage_domains CORE \
+  -cells [list $data_sram_master $tag_sram_master] -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}
+
+pdngen -dont_add_pins
+
+# ----------------------------------------------------------------------
+# Feed pins
+# ----------------------------------------------------------------------
+
+# The chip's met5 straps continue at the west and east die edges, so the
+# grid is fed only there, and those points are the IR-drop sources
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+set met5 [[[ord::get_db] getTech] findLayer met5]
+set points {}
+foreach net_name [list $power_net $ground_net] {
+  set net [[block] findNet $net_name]
+  set bterm [$net get1stBTerm]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  set ends {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $met5} {
+        continue
+      }
+      set x0 [microns [$shape xMin]]
+      set x1 [microns [$shape xMax]]
+      set y0 [microns [$shape yMin]]
+      set y1 [microns [$shape yMax]]
+      foreach {edge pin_x0 pin_x1} [list $die_x0 $die_x0 [expr {$die_x0 + $feed_pin_length}] \
+                                         $die_x1 [expr {$die_x1 - $feed_pin_length}] $die_x1] {
+        if {abs($x0 - $edge) < 1e-3 || abs($x1 - $edge) < 1e-3} {
+          set pin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $pin $met5 [dbu $pin_x0] [dbu $y0] [dbu $pin_x1] [dbu $y1]
+          $pin setPlacementStatus FIRM
+          lappend ends [list [expr {($pin_x0 + $pin_x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+        }
+      }
+    }
+  }
+  if {[llength $ends] == 0} {
+    error "no met5 strap of $net_name reaches the die edge"
+  }
+  lappend points $net_name [lsort -real -index 1 [lsort -real -index 0 $ends]]
+}
+
+# ----------------------------------------------------------------------
+# Feed point list
+# ----------------------------------------------------------------------
+
+# Sign-off takes its IR sources from flow/supply_sources.toml, which must
+# match the grid that was built
+set written $build_dir/2_4_grid.sources.toml
+set out [open $written w]
+puts $out "\[power.sources\]"
+foreach {net_name ends} $points {
+  puts $out "$net_name = \["
+  foreach end $ends {
+    puts $out [format "  \[\"met5\", %.3f, %.3f\]," {*}$end]
+  }
+  puts $out "\]"
+}
+close $out
+
+set committed $::env(FLOW_DIR)/supply_sources.toml
+set expected {}
+if {[file exists $committed]} {
+  set in [open $committed]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lappend expected [string trim $line]
+  }
+  close $in
+}
+set in [open $written]
+set actual {}
+foreach line [split [read $in] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend actual [string trim $line]
+  }
+}
+close $in
+if {$expected ne $actual} {
+  error "feed points differ from $committed, see $written"
+}
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+foreach net_name [list $power_net $ground_net] {
+  check_power_grid -net $net_name
+}
+
+save_stage 2_4_grid
+

@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------
+# settings.tcl : layout settings of ajman_agg, by stage
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+set site_name               unithd
+set tap_master              sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master              sky130_fd_sc_hd__conb_1
+set data_sram_master        sky130_sram_2kbyte_1rw1r_32x512_8
+set tag_sram_master         sky130_sram_1kbyte_1rw1r_8x1024_8
+set dont_use_cells          {*probe* *lpflow* *clkdly* *dlygate* *dlymetal*}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Sized for 46% from the placed area at 64 channels, and to be fixed again
+# at RTL freeze
+set core_width              2880.0
+set core_height             2385.0
+set core_margin_x           10.12
+set core_margin_y           10.88
+set max_aspect              1.5
+
+# Placed utilization may lie this far under the target, for the clock tree
+# and repair still to come, and this far over it
+set utilization_target      46.0
+set utilization_growth      8.0
+set utilization_tolerance   1.0
+
+set signal_layer_min        met1
+set signal_layer_max        met4
+set supply_layers           {met1 met4 met5}
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+set west_region_width       300.0
+set min_macro_spacing       60.0
+set channel_track_use       0.7
+set tag_offset_x            200.0
+set macro_halo              10.0
+set channel_logic_density   5.0
+
+# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where their pins
+# routed clean
+set macro_top_pitch         6.9
+set macro_top_offset        0.8
+
+# A gap to the core edge under this is closed, because rows there get no taps
+set min_row_height          14.0
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set pin_layer_hor           met3
+set pin_layer_ver           met2
+set pin_min_distance        2.0
+set core_clk_offset         15.0
+set corner_reach            50.0
+set spi_pin_span            300.0
+set ingress_pin_span        600.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set power_net               VPWR
+set ground_net              VGND
+set rail_width              0.48
+set met4_strap_width        1.60
+set met4_strap_pitch        27.14
+set met4_strap_offset       13.57
+set met5_strap_width        1.60
+set met5_strap_pitch        27.20
+set met5_strap_offset       13.60
+set feed_pin_length         4.0
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+set tap_distance            14.0
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chain_max          900
+set scan_and_master         sky130_fd_sc_hd__and2_1
+set clock_ports             {core_clk ing_clk ring_clk}
+set async_reset_ports       {core_rst_n ing_rst_n ring_rst_n}
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density           0.65
+set spi_fence_size          300.0
+set spi_register_names      {u_tx_framer.tdat_q* u_tx_framer.tctl_q* u_stat_rx.tstat_q*}
+set ingress_fence_height    800.0
+set ingress_register_names  {u_ing_rx.* u_poll_arb.* u_room_sync.* u_ing_fifo.storage* u_ing_fifo.wr_*
+                             u_ing_fifo.g_ptr_sync*.u_rd_sync.*}
+set south_register_names    {u_ring_node.* u_ring_reset.* u_ring_sees_core.* u_reg_cdc.req*
+                             u_reg_cdc.read_data* u_reg_cdc.u_ack_sync.*}
+set eco_band_height         100.0
+set eco_band_density        20.0
+
+# ----------------------------------------------------------------------
+# Timing report
+# ----------------------------------------------------------------------
+
+set place_wns_fraction      0.05
