@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module ajman_agg #(
-  parameter int CHANNELS    = 64,
+  parameter int CHANNELS    = 50,
   parameter int SCAN_CHAINS = 12
 ) (
   input  logic                   core_clk,

@@ -160,7 +160,7 @@ module reg_file #(
 
       always_ff @(posedge cal_clk) begin
         if (!rst_n) begin
-          cal_q <= 6'(K % 64);
+          cal_q <= 6'(K % CHANNELS);
         end else if (write && in_cal && acc_addr[6:0] == 7'(K)) begin
           cal_q <= acc_wdata[5:0];
         end
@@ -177,7 +177,7 @@ module reg_file #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cal_len    <= 7'd63;
+      cal_len    <= 7'(CHANNELS - 1);
       cal_m      <= 4'd0;
       data_max_t <= 16'h1000;
       alpha      <= 4'd1;
