@@ -122,3 +122,6 @@ bench-verilator:
 	    echo "== $$words"; \
 	    $(BENCH_DIR)/verilator/bench $$words +period_ns=$(BENCH_PERIOD) || exit 1; \
 	done
+
+# simulator and layout commands of the project's own checks
+include tools/checks_tools.mk
