@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------
+# Makefile : build, check and sign-off targets of the Ajman-AGG block
+# ----------------------------------------------------------------------
+
+SHELL   := /bin/bash
+TOP     := ajman_agg
+BUILD   := build
+
+.PHONY: all help
+all: synth place
+
+help:
+	@echo "targets: synth place ci-flow equiv bench model signoff"
+
+# tool commands and synthesis
+include tools/tools.mk
+
+# layout stages
+-include flow/flow.mk
+
+# protocol models, outside CI
+-include model/model.mk
+
+# the project's own sign-off scripts
+-include scripts/checks.mk
