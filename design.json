@@ -23,18 +23,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.8,  "target_ns": 12.8},
-    {"port": "ing_clk",  "period_ns": 12.86, "target_ns": 12.86},
-    {"port": "ring_clk", "period_ns": 50.0,  "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.8,
+      "target_ns": 12.8
+    },
+    {
+      "port": "ing_clk",
+      "period_ns": 12.86,
+      "target_ns": 12.86
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ing_rst_n",  "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ing_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ajman_agg_tb",
-    "files": ["tb/agg_ref_pkg.sv", "tb/ajman_agg_tb.sv"],
+    "files": [
+      "tb/agg_ref_pkg.sv",
+      "tb/ajman_agg_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -48,16 +75,30 @@
       "+test=ring",
       "+test=reset_alone",
       "+test=ing_reset_abort",
-      "+test=reset_all",
+      "+test=reset_all +verilator+rand+reset+2",
       "+test=poll",
       "+test=fresh"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/agg_ref_pkg.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/ajman_agg.sdc"]},
-  "goal": {"figure": "bench_ingress_accept_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/ajman_agg.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_accept_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
