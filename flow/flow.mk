@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk : layout stages from floorplan to placement
+# flow.mk : layout stages from floorplan to hand-off views
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
@@ -161,3 +161,99 @@ check-floorplan-cases:
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
+
+# ----------------------------------------------------------------------
+# Clock tree, routing and finishing stages
+# ----------------------------------------------------------------------
+
+LATE_COMMON   := $(FLOW_COMMON) flow/late_common.tcl
+LATE_ENV      := CELL_LIB_DIR=$(CELL_LIB_DIR) MACRO_LIBS="$(abspath $(MACRO_LIBS))"
+
+$(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/3_6_place_detail.odb flow/cts.tcl $(LATE_COMMON)
+	$(call run_stage,cts,$(LATE_ENV))
+
+$(PNR_DIR)/4_2_cts_repair.odb: $(PNR_DIR)/4_1_cts.odb flow/cts_repair.tcl
+	$(call run_stage,cts_repair,$(LATE_ENV))
+
+$(PNR_DIR)/4_3_shift_repair.odb: $(PNR_DIR)/4_2_cts_repair.odb flow/shift_repair.tcl
+	$(call run_stage,shift_repair,$(LATE_ENV))
+
+$(PNR_DIR)/5_1_route_global.odb: $(PNR_DIR)/4_3_shift_repair.odb flow/route_global.tcl
+	$(call run_stage,route_global,$(LATE_ENV))
+
+$(PNR_DIR)/5_2_route_detail.odb: $(PNR_DIR)/5_1_route_global.odb flow/route_detail.tcl
+	$(call run_stage,route_detail,$(LATE_ENV))
+
+FINAL_NETLIST := $(PNR_DIR)/$(TOP)_final.v
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(FINAL_NETLIST) &: $(PNR_DIR)/5_2_route_detail.odb flow/finish.tcl
+	$(call run_stage,finish,$(LATE_ENV) FINAL_NETLIST=$(abspath $(FINAL_NETLIST)))
+
+# ----------------------------------------------------------------------
+# Final reports, GDS and hand-off views
+# ----------------------------------------------------------------------
+
+SRAM_GDS      := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+CELL_GDS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+FINAL_GDS     := $(PNR_DIR)/6_final.gds
+HANDOFF_DIR   := $(BUILD)/handoff
+VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+$(PNR_DIR)/reports/6_final.rpt: $(PNR_DIR)/6_final.odb flow/report_final.tcl
+	$(call run_stage,report_final,$(LATE_ENV))
+
+$(PNR_DIR)/reports/6_final_clocks.rpt: $(PNR_DIR)/6_final.odb flow/report_clocks.tcl
+	$(call run_stage,report_clocks,$(LATE_ENV) CLOCK_STAGE=6_final CLOCK_EXTRACT=1)
+
+$(FINAL_GDS): $(PNR_DIR)/6_final.def flow/gds_merge.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_merge.py \
+	  -rd def=$(abspath $<) -rd out=$(abspath $@) -rd tech=$(PLATFORM_DIR)/sky130hd.lyt \
+	  -rd lefs="$(abspath $(CHECK_LEFS))" -rd layouts="$(CELL_GDS) $(SRAM_GDS)" \
+	  > $(PNR_DIR)/logs/gds_merge.log 2>&1 || { tail -5 $(PNR_DIR)/logs/gds_merge.log; exit 1; }
+	@tail -2 $(PNR_DIR)/logs/gds_merge.log
+
+$(PNR_DIR)/reports/6_final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
+	@mkdir -p $(PNR_DIR)/reports
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+	  PICTURE_WIDTH=1200 openroad -no_splash -exit flow/picture.tcl \
+	  > $(PNR_DIR)/logs/picture_final.log 2>&1
+
+# One corner a session, so that no view takes another corner's delays
+$(HANDOFF_DIR)/ajman_agg_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl
+	$(call run_stage,views,$(LATE_ENV) VIEW_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	  VIEW_SHARED=$(if $(filter tt_025C_1v80,$*),1,0))
+
+$(HANDOFF_DIR)/ajman_agg.gds: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/ajman_agg.v: $(FINAL_NETLIST)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+.PHONY: cts route final gds views signoff clock-check
+
+cts: $(PNR_DIR)/4_3_shift_repair.odb
+
+route: $(PNR_DIR)/5_2_route_detail.odb
+
+final: $(PNR_DIR)/6_final.def $(PNR_DIR)/reports/6_final.rpt $(PNR_DIR)/reports/6_final.png
+
+gds: $(FINAL_GDS)
+
+views: $(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/ajman_agg_$(c).lib) \
+       $(HANDOFF_DIR)/ajman_agg.gds $(HANDOFF_DIR)/ajman_agg.v
+
+clock-check: $(PNR_DIR)/reports/6_final_clocks.rpt
+
+# The whole build from a clean checkout, then the sign-off command and the
+# project's own checks
+signoff:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR)
+	$(MAKE) synth
+	$(MAKE) final gds views
+	status=0; \
+	$(MAKE) clock-check || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; fi; \
+	exit $$status

@@ -52,11 +52,61 @@ foreach inst [macro_instances $data_sram_master] {
 fence spi_port_registers [expr {$core_x1 - $spi_fence_size}] [expr {$core_y1 - $spi_fence_size}] \
   $core_x1 $core_y1 $spi_register_names
 
-# Ingress registers in the west region, level with the ingress pins
+# Ingress registers in the west region, level with the ingress pins. The
+# placer keeps every cell outside a fence's group out of the fence, so the
+# logic in front of each fenced register joins the group too.
+proc is_register {inst} {
+  return [regexp {__(s?e?df|sdlclkp|dlclkp|conb)} [[$inst getMaster] getName]]
+}
+
+proc add_input_logic {group} {
+  set queue {}
+  foreach inst [$group getInsts] {
+    set data [$inst findITerm D]
+    if {$data ne "NULL"} {
+      lappend queue $data
+    }
+  }
+  set added 0
+  while {[llength $queue] > 0} {
+    set iterm [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set cell [$driver getInst]
+      if {[$cell getGroup] ne "NULL" || [is_register $cell] || [[$cell getMaster] isBlock]} {
+        continue
+      }
+      $group addInst $cell
+      incr added
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue $input
+        }
+      }
+    }
+  }
+  return $added
+}
+
 set ingress_mid [expr {($core_y0 + $core_y1) / 2.0}]
 fence ingress_registers $core_x0 [expr {$ingress_mid - $ingress_fence_height / 2.0}] \
   [expr {$array_x0 - $macro_halo}] [expr {$ingress_mid + $ingress_fence_height / 2.0}] \
   $ingress_register_names
+set ingress_group [[block] findGroup ingress_registers]
+puts "fence ingress_registers: [add_input_logic $ingress_group] cells of input logic"
+set area 0.0
+foreach inst [$ingress_group getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "fence ingress_registers: %.0f um2 of cells" $area]
 
 # Ring-side registers along the south edge, below the array and near the
 # ring pins. The core and ingress reset synchronizers stay beside the logic

@@ -100,12 +100,11 @@ set async_reset_ports       {core_rst_n ing_rst_n ring_rst_n}
 # Placement
 # ----------------------------------------------------------------------
 
-set place_density           0.65
+set place_density           0.50
 set spi_fence_size          300.0
 set spi_register_names      {u_tx_framer.tdat_q* u_tx_framer.tctl_q* u_stat_rx.tstat_q*}
 set ingress_fence_height    800.0
-set ingress_register_names  {u_ing_rx.* u_poll_arb.* u_room_sync.* u_ing_fifo.storage* u_ing_fifo.wr_*
-                             u_ing_fifo.g_ptr_sync*.u_rd_sync.*}
+set ingress_register_names  {u_ing_rx.* u_poll_arb.* u_room_sync.* u_ing_fifo.*}
 set south_register_names    {u_ring_node.* u_ring_reset.* u_ring_sees_core.* u_reg_cdc.req*
                              u_reg_cdc.read_data* u_reg_cdc.u_ack_sync.*}
 set eco_band_height         100.0
@@ -116,3 +115,47 @@ set eco_band_density        20.0
 # ----------------------------------------------------------------------
 
 set place_wns_fraction      0.05
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set trunk_inverter          sky130_fd_sc_hd__clkinv_16
+set trunk_buffer            sky130_fd_sc_hd__clkbuf_16
+set tap_buffer              sky130_fd_sc_hd__clkbuf_16
+set tree_buffers            {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set gate_cell               sky130_fd_sc_hd__sdlclkp_4
+set trunk_layers            met3-met4
+set cluster_diameter        300.0
+set cluster_size            30
+set tree_max_skew           0.25
+set clock_sink_slew         0.25
+set east_tap_columns        6
+set east_tap_rows           5
+set gated_cell_pitch        300.0
+set pad_buffer              sky130_fd_sc_hd__clkbuf_8
+set pad_delay               0.20
+
+# ----------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------
+
+set setup_margin            0.05
+set hold_margin             0.10
+set shift_hold_margin       0.10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_adjustment        0.0
+set antenna_diode           sky130_fd_sc_hd__diode_2
+set antenna_margin          30
+set antenna_rounds          5
+
+# ----------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------
+
+set fill_cells              {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4
+                             sky130_fd_sc_hd__fill_8}

@@ -6,29 +6,40 @@ Layout runs
 
 Each run below starts from the synthesized netlist at full size (64
 channels, 43,366 cells before layout, and 43,248 for the newer RTL of
-place_05) and ends at the stage named. Slack is
+place_05, and 35,939 at 50 channels from cts_01 on) and ends at the stage
+named. Slack is
 taken at ss_100C_1v60 with ideal clocks, 0.4 ns setup uncertainty, 5% OCV
 and 10% on the SRAMs, from wire estimates after detailed placement. Hold,
 global route overflow and DRC are not judged before the clock tree and
 routing, and are marked n/a. Area is the standard cell area without taps,
 and utilization counts cells, taps and macros over the core.
 
-The table lists every run that decided something, in order.
+The table lists every run that decided something, in order. Rows from
+the clock tree on give the routed slack at the worst corner from the
+layout's own extraction, the worst hold at ff_n40C_1v95, and the router's
+violation count.
 
-======================= ========= ============= ============= ====== ======== ===== ========= =======
-Run                     Stage     core_clk WNS  ing_clk WNS   TNS    Hold     Over- Cell area Utiliz-
-                                  (ns)          (ns)          (ns)            flow  (mm2)     ation
-======================= ========= ============= ============= ====== ======== ===== ========= =======
-place_01 trial outline  placed    +0.746        +2.716        0.000  n/a      n/a   0.566     47.85%
-place_01 larger outline placed    +0.178        +1.966        0.000  n/a      n/a   0.567     45.35%
-place_02 density 0.65   placed    +0.512        +2.069        0.000  n/a      n/a   0.560     45.25%
-place_03 ingress fence  placed    +0.669        +1.970        0.000  n/a      n/a   0.563     45.30%
-place_04 checks         placed    +0.998        +2.144        0.000  n/a      n/a   0.552     45.14%
-place_05 newer RTL      placed    +0.677        +2.398        0.000  n/a      n/a   0.556     45.19%
-place_05 kept flow      placed    +1.067        +1.607        0.000  n/a      n/a   0.559     45.24%
-======================= ========= ============= ============= ====== ======== ===== ========= =======
+======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
+Run                     Stage     core_clk WNS  ing_clk WNS   TNS    Hold     Over- DRC     Cell area Utiliz-
+                                  (ns)          (ns)          (ns)            flow          (mm2)     ation
+======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
+place_01 trial outline  placed    +0.746        +2.716        0.000  n/a      n/a   n/a     0.566     47.85%
+place_01 larger outline placed    +0.178        +1.966        0.000  n/a      n/a   n/a     0.567     45.35%
+place_02 density 0.65   placed    +0.512        +2.069        0.000  n/a      n/a   n/a     0.560     45.25%
+place_03 ingress fence  placed    +0.669        +1.970        0.000  n/a      n/a   n/a     0.563     45.30%
+place_04 checks         placed    +0.998        +2.144        0.000  n/a      n/a   n/a     0.552     45.14%
+place_05 newer RTL      placed    +0.677        +2.398        0.000  n/a      n/a   n/a     0.556     45.19%
+place_05 kept flow      placed    +1.067        +1.607        0.000  n/a      n/a   n/a     0.559     45.24%
+cts_01 first tree       tree      n/a           n/a           n/a    n/a      n/a   n/a     n/a       n/a
+route_01 fence, 0.65    global    n/a           n/a           n/a    n/a      137k  n/a     n/a       n/a
+route_01 no fence       routed    n/a           n/a           n/a    n/a      0     6       0.501     n/a
+route_02 fence, 0.65    routed    n/a           n/a           n/a    n/a      0     40,047  n/a       n/a
+route_02 density 0.50   routed    +1.586        +2.278        0.000  +0.087   0     6       0.486     44.18%
+signoff_02 repairs      routed    +1.276        n/a           0.000  +0.097   0     6       n/a       n/a
+======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
-DRC is n/a for every run, since none was routed.
+DRC counts the router's violations, and overflow is in tracks after the
+last round of global routing.
 
 2. Records
 ----------
@@ -43,7 +54,13 @@ place_02_density.rst            Placement density 0.65 in place of 0.55
 place_03_ingress_fence.rst      Ingress registers fenced in the west region
 place_04_ci_checks.rst          Placed-design checks seen failing on bad inputs
 place_05_legalization.rst       Fence groups, second repair, south fence
+cts_01_trunk.rst                Inverter trunk, gates moved, delay pads
+route_01_ingress_fence.rst      Ingress fence takes its input logic
+route_02_density.rst            Density 0.50, antenna repair after routing
+cts_02_gate_copies.rst          Clock gates copied by 300 um cell
+signoff_01_first_run.rst        Clock net and pad names
+signoff_02_whole_run.rst        Whole run, then repairs for slew and clocks
 =============================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
-placement.
+placement, and route_02_final_layout.png the routed layout of route_02.
