@@ -10,7 +10,7 @@ BUILD   := build
 all: synth place
 
 help:
-	@echo "targets: synth place ci-flow equiv bench model signoff"
+	@echo "targets: synth place ci-flow equiv-flow cts route final gds views clock-check own-checks bench model signoff"
 
 # tool commands and synthesis
 include tools/tools.mk

@@ -1,0 +1,113 @@
+# Ajman-AGG
+
+Ajman-AGG is the channel aggregator of a channelized OC-48 line card chip, between the
+SONET mapper and the SPI-4.2 interface of the network processor. It polls up to 64 channel
+addresses on a 32-bit UTOPIA/POS-PHY Level 3 receive bus at 77.76 MHz, keeps one 256-byte
+FIFO per channel in eight 512x32 SRAMs, and sends SPI-4.2 bursts of four 16-bit words per
+78.125 MHz core cycle under the credit that the status channel grants. Watermarks, MaxBurst
+values and the status calendar load over an 8-bit register ring at 20 MHz. The block is one
+flat level, `ajman_agg`, in sky130hd, built with `CHANNELS` = 50.
+
+![routed layout](runs/route_02_final_layout.png)
+
+The block is not signed off. The base revision has been carried to a routed layout and a
+GDS, and one whole sign-off run on it ended SIGNOFF FAIL with 23 checks passed; the misses
+are listed under Status and in `signoff/pending`. The ECO revision has not been started.
+
+## Targets and results
+
+Figures come from the runs named in the last column. The function figures were measured
+at commit a58e4d1 (testbench) with the RTL of commit 2a5df72. The layout figures come from
+the whole sign-off run of runs/signoff_02_whole_run.rst, on a layout that the flow made one
+round of repairs before commit b1cc1eb; that commit's repairs were checked by a partial run
+only (slack, electrical, clocks, antenna, routing), whose figures are given in brackets.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Ingress acceptance, sustained workload | 100 % | 100.000 % | bench `test=workload` |
+| Status to first burst, worst over all runs | at most 12 core cycles | 10 | bench, all 12 runs |
+| Cells at the first synthesis (`CHANNELS` = 50) | about 36,000 | 35,939 (7,117 flops) | `make synth` |
+| Line and branch coverage | 90 % | 100 % and 99.5 % | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | sign-off `mutants` |
+| Setup, func, ss_100C_1v60, 0.4 ns uncertainty, 5 % OCV | WNS >= 0 | +1.598 ns (+1.276) | signoff_02 |
+| Hold, func, ss and ff | >= 0 | +0.321 ns ss, +0.087 ns ff | signoff_02 |
+| Hold, shift, ss | >= 0 | **-1.007 ns** (-0.943), scan_in[5] | signoff_02 |
+| Slew, func, ss (limit 0.75 ns) | no pin over | **794 pins** (546) | signoff_02 |
+| Core clock insertion at ss | at most 3.5 ns | **3.817 ns** (3.746), own check | signoff_02, cts_02 |
+| Core clock skew, registers and SRAM pins | at most 0.7 ns | 0.667 ns at ss | own check |
+| Port registers from mean clock arrival | within 0.4 ns | 0.183 ns at ss | own check |
+| Static IR drop, SRAMs at 8 mW | at most 3 % per rail | 0.42 % | signoff_02 |
+| Power on the workload | (recorded) | 148 mW | signoff_02 |
+| Router markers, DRC | none | **6 markers; m4.2 x2, npc.2 x3** | signoff_02 |
+| Antenna | none | **6 nets** (1) | signoff_02 |
+| LVS, equivalence, crossings, gate simulation | pass | pass | signoff_02 |
+| Utilization, outline | 46 %, aspect at most 1.5 | 44.18 %, core 2.88 x 2.385 mm (1.21) | route_02 |
+| Signals on met1 to met4, power on met4 and met5 | as stated | as stated | floorplan check |
+| Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 645 flops | stitch report; scan flush passes on the placed netlist |
+
+## Status
+
+Closed: the specification and interface documents, the review table, the two protocol models
+(`make model`), the full-size RTL with `CHANNELS` = 50, the self-checking testbench (twelve
+runs, both goals met), coverage and mutants, the constraints by mode, synthesis, the
+floorplan, scan, placement, clock tree, routing, GDS merge and hand-off views, and the
+project's own scan flush, four-state reset and clock-tree checks, each seen failing on a bad
+input in `tests/cases/`.
+
+Open, each in `signoff/pending` with its figure:
+
+- hold in shift mode from `scan_in[5]`, and slew on the clock gates' enable nets;
+- core clock insertion over 3.5 ns at ss (a four-branch feed of the gate copies reached
+  3.563 ns on estimates in a trial, not yet in the flow);
+- router spacing markers and m4.2 at the top edge of the first SRAM row, where met4 straps
+  end on a met5 ground strap 0.28 um above the pins, and three npc.2 markers;
+- antenna faults left after the diode repair;
+- utilization is 44.18 % against 46 %: the outline is fixed at RTL freeze, which has not
+  been declared;
+- the scan flush has run on the placed netlist only, not yet on the routed one;
+- the ECO revision (north pins, 6.7 ns and 6.4 ns budgets) is not started.
+
+Known weaknesses: packets of 1 to 4 bytes alone are accepted at about 50 % (the
+specification's throughput section derives it); per-channel reads by a channel number of
+50 to 63 read x in the RTL, so the equivalence jobs take an x of the RTL as any value
+(runs/equiv_01_channels50.rst); the limits file sets `cells = 72000`, twice the planned
+size, so the size check would pass a block far larger than planned.
+
+## Using the repository
+
+The sign-off command `signoff` (installed on the machine) is a tool that the project needs;
+only its verdict SIGNOFF PASS counts as signed off. The tools behind synthesis, layout,
+simulation and equivalence checking, with their versions and the step each one runs, are
+described in [tools/README.rst](tools/README.rst).
+
+The test command, which CI runs on every landing together with the flow through placement:
+
+    signoff run signoff/ajman_agg.toml --only lock,design,bench,coverage,mutants
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth` | synthesis at ss_100C_1v60 into `build/synth/` |
+| `make place` | floorplan, macros, pins, grid, taps, scan, placement into `build/pnr/` |
+| `make ci-flow` | the flow through placement with its checks, as CI runs it |
+| `make equiv-flow` | equivalence of the placed netlist with the RTL |
+| `make own-checks` | scan flush, four-state reset and clock-tree checks |
+| `make model` | the two protocol models (outside CI; needs the rumur package) |
+| `make signoff` | every stage from a clean checkout, then the whole sign-off |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench, reference model, scan and reset benches |
+| `doc/` | specification, interface, review table, protocol models |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | layout stages (OpenROAD Tcl) and their settings |
+| `tools/` | synthesis script and tool commands |
+| `scripts/` | the project's own checks |
+| `model/` | Murphi models |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run table, run records and layout pictures |
+| `tests/cases/` | inputs that show each own check failing |
