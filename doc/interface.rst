@@ -561,7 +561,8 @@ Registers
 The registers are 8 bits wide and addressed by byte. Reads of unmapped
 addresses return 0 and writes to them are ignored. Unused bits read 0 and
 ignore writes. Per-channel entries of channels numbered ``CHANNELS`` or above
-behave as unmapped. The map is as follows.
+behave as unmapped. In the reset values CH stands for ``CHANNELS`` (50 as
+built). The map is as follows.
 
 ==================  =================  =====  ============  ======  ===============================================
 Address             Name               Bits   Reset         Access  Use
@@ -569,8 +570,8 @@ Address             Name               Bits   Reset         Access  Use
 ``0x000 + c``       ``WM[c]``          5:0    32            RW      watermark in 32-bit words, 48 at most
 ``0x040 + c``       ``MB1[c]``         7:0    8             RW      MaxBurst1 in 16-byte blocks (STARVING)
 ``0x080 + c``       ``MB2[c]``         7:0    4             RW      MaxBurst2 in 16-byte blocks (HUNGRY)
-``0x100 + k``       ``CAL[k]``         5:0    k mod 64      RW      calendar entry k (0 to 127), channel number
-``0x200``           ``CAL_LEN``        6:0    63            RW      calendar length L minus 1
+``0x100 + k``       ``CAL[k]``         5:0    k mod CH      RW      calendar entry k (0 to 127), channel number
+``0x200``           ``CAL_LEN``        6:0    CH - 1        RW      calendar length L minus 1
 ``0x201``           ``CAL_M``          3:0    0             RW      calendar repetitions M minus 1
 ``0x202``           ``DATA_MAX_T_LO``  7:0    ``0x00``      RW      DATA_MAX_T bits 7:0
 ``0x203``           ``DATA_MAX_T_HI``  7:0    ``0x10``      RW      DATA_MAX_T bits 15:8, in core cycles

@@ -38,7 +38,7 @@ the registers are specified in the Ajman-AGG Interface Specification.
 =========================  ==============  ====================================
 Parameter                  Value           Note
 =========================  ==============  ====================================
-``CHANNELS``               64              48 to 64 accepted
+``CHANNELS``               50              48 to 64 accepted, nearest 36,000 cells
 ``SCAN_CHAINS``            12              set at the first synthesis
 Channel FIFO               256 bytes       64 words of 32 bits
 Packet-end tags            16              per channel
@@ -542,11 +542,12 @@ The outline is a rectangle of aspect at most 1.5:1 at 46 % utilization,
 counted as the area of standard cells, taps and macros over the core. The
 macros cover 2.48 mm2 (eight data macros of 683.1 um by 416.54 um and the tag
 macro of 455.3 um by 446.46 um). With an estimated 0.45 to 0.55 mm2 of
-standard cells, the core is 6.37 to 6.59 mm2. The trial core is 2.80 mm wide
-and 2.32 mm high (6.50 mm2, aspect 1.21), which at 46 % leaves 0.51 mm2 for
-standard cells and taps. These figures are estimates until the first
-placement, and the outline is fixed at RTL freeze from the area measured after
-scan insertion, the clock tree and repair.
+standard cells, the core is 6.37 to 6.59 mm2. The trial core of 2.80 mm by
+2.32 mm (6.50 mm2) was 47.85 % full after the first placement, before the
+clock tree and repair, so the core is now 2.88 mm wide and 2.385 mm high
+(6.87 mm2, aspect 1.21). The routed layout at 50 channels fills it to
+44.18 %. The outline is fixed at RTL freeze from the area measured after scan
+insertion, the clock tree and repair.
 
 Macro array and regions
 -----------------------
