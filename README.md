@@ -43,7 +43,7 @@ only (slack, electrical, clocks, antenna, routing), whose figures are given in b
 | LVS, equivalence, crossings, gate simulation | pass | pass | signoff_02 |
 | Utilization, outline | 46 %, aspect at most 1.5 | 44.18 %, core 2.88 x 2.385 mm (1.21) | route_02 |
 | Signals on met1 to met4, power on met4 and met5 | as stated | as stated | floorplan check |
-| Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 645 flops | stitch report; scan flush passes on the placed netlist |
+| Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 645 flops | stitch report; scan flush passes on the placed and the routed netlist |
 
 ## Status
 
@@ -62,9 +62,8 @@ Open, each in `signoff/pending` with its figure:
 - router spacing markers and m4.2 at the top edge of the first SRAM row, where met4 straps
   end on a met5 ground strap 0.28 um above the pins, and three npc.2 markers;
 - antenna faults left after the diode repair;
-- utilization is 44.18 % against 46 %: the outline is fixed at RTL freeze, which has not
-  been declared;
-- the scan flush has run on the placed netlist only, not yet on the routed one;
+- utilization is 44.18 % against 46 %: the outline for 46 % follows from the areas below
+  and has not yet been applied to the floorplan;
 - the ECO revision (north pins, 6.7 ns and 6.4 ns budgets) is not started.
 
 Known weaknesses: packets of 1 to 4 bytes alone are accepted at about 50 % (the
@@ -72,6 +71,16 @@ specification's throughput section derives it); per-channel reads by a channel n
 50 to 63 read x in the RTL, so the equivalence jobs take an x of the RTL as any value
 (runs/equiv_01_channels50.rst); the limits file sets `cells = 72000`, twice the planned
 size, so the size check would pass a block far larger than planned.
+
+## RTL freeze
+
+The RTL is frozen at commit 2a5df72. None of the open items calls for an RTL change, and
+after the freeze an RTL change needs a reason from a report, a review finding or a failing
+test. The routed layout of signoff_02 measures 0.486 mm2 of standard cells, 0.070 mm2 of
+taps and 2.480 mm2 of macros, 3.035 mm2 in all, so 46 % utilization needs a core of
+6.60 mm2, for example 2.82 mm by 2.34 mm at the present aspect of 1.21. The repairs still
+open (hold and slew buffers) will add to the cell area, so the outline is set from the next
+whole run.
 
 ## Using the repository
 
