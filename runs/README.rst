@@ -36,6 +36,7 @@ route_01 no fence       routed    n/a           n/a           n/a    n/a      0 
 route_02 fence, 0.65    routed    n/a           n/a           n/a    n/a      0     40,047  n/a       n/a
 route_02 density 0.50   routed    +1.586        +2.278        0.000  +0.087   0     6       0.486     44.18%
 signoff_02 repairs      routed    +1.276        n/a           0.000  +0.097   0     6       n/a       n/a
+signoff_03 clean build  routed    +1.311        n/a           0.000  +0.083   0     12      0.491     44.25%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -60,7 +61,10 @@ route_02_density.rst            Density 0.50, antenna repair after routing
 cts_02_gate_copies.rst          Clock gates copied by 300 um cell
 signoff_01_first_run.rst        Clock net and pad names
 signoff_02_whole_run.rst        Whole run, then repairs for slew and clocks
+signoff_03_committed_flow.rst   Whole run from a clean checkout
+equiv_01_channels50.rst         x of the RTL taken as any value
 =============================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
-placement, and route_02_final_layout.png the routed layout of route_02.
+placement, route_02_final_layout.png the routed layout of route_02, and
+signoff_03_layout.png the layout of the whole run from a clean checkout.

@@ -8,19 +8,18 @@ FIFO per channel in eight 512x32 SRAMs, and sends SPI-4.2 bursts of four 16-bit 
 values and the status calendar load over an 8-bit register ring at 20 MHz. The block is one
 flat level, `ajman_agg`, in sky130hd, built with `CHANNELS` = 50.
 
-![routed layout](runs/route_02_final_layout.png)
+![routed layout](runs/signoff_03_layout.png)
 
-The block is not signed off. The base revision has been carried to a routed layout and a
-GDS, and one whole sign-off run on it ended SIGNOFF FAIL with 23 checks passed; the misses
+The block is not signed off. The base revision has been carried to a routed layout, a GDS
+and the hand-off views, and the whole sign-off run from a clean checkout ended SIGNOFF FAIL
+with 22 checks passed; the misses
 are listed under Status and in `signoff/pending`. The ECO revision has not been started.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The function figures were measured
-at commit a58e4d1 (testbench) with the RTL of commit 2a5df72. The layout figures come from
-the whole sign-off run of runs/signoff_02_whole_run.rst, on a layout that the flow made one
-round of repairs before commit b1cc1eb; that commit's repairs were checked by a partial run
-only (slack, electrical, clocks, antenna, routing), whose figures are given in brackets.
+Figures come from the runs named in the last column. The layout figures come from the whole
+sign-off run of runs/signoff_03_committed_flow.rst, which `make signoff` made from a clean
+checkout of commit 41dbf09; the function figures are that run's too.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,21 +28,22 @@ only (slack, electrical, clocks, antenna, routing), whose figures are given in b
 | Cells at the first synthesis (`CHANNELS` = 50) | about 36,000 | 35,939 (7,117 flops) | `make synth` |
 | Line and branch coverage | 90 % | 100 % and 99.5 % | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | sign-off `mutants` |
-| Setup, func, ss_100C_1v60, 0.4 ns uncertainty, 5 % OCV | WNS >= 0 | +1.598 ns (+1.276) | signoff_02 |
-| Hold, func, ss and ff | >= 0 | +0.321 ns ss, +0.087 ns ff | signoff_02 |
-| Hold, shift, ss | >= 0 | **-1.007 ns** (-0.943), scan_in[5] | signoff_02 |
-| Slew, func, ss (limit 0.75 ns) | no pin over | **794 pins** (546) | signoff_02 |
-| Core clock insertion at ss | at most 3.5 ns | **3.817 ns** (3.746), own check | signoff_02, cts_02 |
-| Core clock skew, registers and SRAM pins | at most 0.7 ns | 0.667 ns at ss | own check |
-| Port registers from mean clock arrival | within 0.4 ns | 0.183 ns at ss | own check |
-| Static IR drop, SRAMs at 8 mW | at most 3 % per rail | 0.42 % | signoff_02 |
-| Power on the workload | (recorded) | 148 mW | signoff_02 |
-| Router markers, DRC | none | **6 markers; m4.2 x2, npc.2 x3** | signoff_02 |
-| Antenna | none | **6 nets** (1) | signoff_02 |
-| LVS, equivalence, crossings, gate simulation | pass | pass | signoff_02 |
-| Utilization, outline | 46 %, aspect at most 1.5 | 44.18 %, core 2.88 x 2.385 mm (1.21) | route_02 |
+| Setup, func, ss_100C_1v60, 0.4 ns uncertainty, 5 % OCV | WNS >= 0 | +1.311 ns | signoff_03 |
+| Hold, func, ss and ff | >= 0 | +0.325 ns ss, +0.083 ns ff | signoff_03 |
+| Hold, shift, ss | >= 0 | **-0.943 ns**, scan_in[5]; **-0.253 ns** at scan_out[10] | signoff_03 |
+| Slew, func, ss (limit 0.75 ns) | no pin over | **546 pins**, worst 1.653 ns | signoff_03 |
+| Clock pin slew at tt | at most 150 ps | 126 ps | signoff_03 |
+| Core clock insertion at ss | at most 3.5 ns | **3.844 ns** | own clock-tree check |
+| Core clock skew, registers and SRAM pins | at most 0.7 ns | **0.732 ns** at ss | own clock-tree check |
+| Port registers from mean clock arrival | within 0.4 ns | 0.177 ns at ss | own clock-tree check |
+| Static IR drop, SRAMs at 8 mW | at most 3 % per rail | 0.42 % | signoff_03 |
+| Power on the workload | (recorded) | 147.7 mW | signoff_03 |
+| Router markers, DRC | none | **12 markers; m4.2 x1, npc.2 x4** | signoff_03 |
+| Antenna | none | **1 net** | signoff_03 |
+| LVS, equivalence, crossings, gate simulation | pass | pass | signoff_03 |
+| Utilization, outline | 46 %, aspect at most 1.5 | 44.25 %, core 2.88 x 2.385 mm (1.21) | signoff_03 |
 | Signals on met1 to met4, power on met4 and met5 | as stated | as stated | floorplan check |
-| Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 645 flops | stitch report; scan flush passes on the placed and the routed netlist |
+| Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 645 flops | scan flush passes on the routed netlist |
 
 ## Status
 
@@ -56,12 +56,13 @@ input in `tests/cases/`.
 
 Open, each in `signoff/pending` with its figure:
 
-- hold in shift mode from `scan_in[5]`, and slew on the clock gates' enable nets;
-- core clock insertion over 3.5 ns at ss (a four-branch feed of the gate copies reached
-  3.563 ns on estimates in a trial, not yet in the flow);
+- hold in shift mode from `scan_in[5]` and at `scan_out[10]`, and 546 slew pins at ss;
+- core clock insertion (3.844 ns) and skew (0.732 ns) over their limits at ss (a four-branch
+  feed of the gate copies reached 3.563 ns on estimates in a trial, not yet in the flow);
 - router spacing markers and m4.2 at the top edge of the first SRAM row, where met4 straps
-  end on a met5 ground strap 0.28 um above the pins, and three npc.2 markers;
-- antenna faults left after the diode repair;
+  end on a met5 ground strap 0.28 um above the pins, and four npc.2 markers;
+- one antenna net at an SRAM address pin;
+- the recorded figures of runs/signoff.csv date from the first whole run;
 - utilization is 44.18 % against 46 %: the outline for 46 % follows from the areas below
   and has not yet been applied to the floorplan;
 - the ECO revision (north pins, 6.7 ns and 6.4 ns budgets) is not started.
@@ -76,9 +77,9 @@ size, so the size check would pass a block far larger than planned.
 
 The RTL is frozen at commit 2a5df72. None of the open items calls for an RTL change, and
 after the freeze an RTL change needs a reason from a report, a review finding or a failing
-test. The routed layout of signoff_02 measures 0.486 mm2 of standard cells, 0.070 mm2 of
-taps and 2.480 mm2 of macros, 3.035 mm2 in all, so 46 % utilization needs a core of
-6.60 mm2, for example 2.82 mm by 2.34 mm at the present aspect of 1.21. The repairs still
+test. The routed layout of signoff_03 measures 0.491 mm2 of standard cells, 0.070 mm2 of
+taps and 2.480 mm2 of macros, 3.040 mm2 in all, so 46 % utilization needs a core of
+6.61 mm2, for example 2.83 mm by 2.34 mm at the present aspect of 1.21. The repairs still
 open (hold and slew buffers) will add to the cell area, so the outline is set from the next
 whole run.
 
