@@ -62,7 +62,6 @@ Open, each in `signoff/pending` with its figure:
 - router spacing markers and m4.2 at the top edge of the first SRAM row, where met4 straps
   end on a met5 ground strap 0.28 um above the pins, and four npc.2 markers;
 - one antenna net at an SRAM address pin;
-- the recorded figures of runs/signoff.csv date from the first whole run;
 - utilization is 44.18 % against 46 %: the outline for 46 % follows from the areas below
   and has not yet been applied to the floorplan;
 - the ECO revision (north pins, 6.7 ns and 6.4 ns budgets) is not started.
