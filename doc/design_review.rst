@@ -62,20 +62,20 @@ ingress cycles where the case is on the ingress bus.
 |       | in flight.                           |          | flushes by moving its read pointer.      |                        |
 |       |                                      |          | Outputs go idle through their D inputs.  |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
-| DR-7  | From the southwest pin, the stock    | medium   | The trunk is built by script from        | the clock-tree         |
-|       | tree builder's buffer spacing gives  |          | clkbuf_16 about 1.2 mm apart on met3 and | insertion and skew     |
-|       | 4.1 to 5.0 ns of insertion at ss     |          | met4 with double width and spacing, with | script, covered by the |
-|       | against the cap of 3.5 ns.           |          | a matched west branch and leaf clusters  | clock-tree runs, not   |
-|       |                                      |          | of 300 um or less, against a budget per  | built yet              |
-|       |                                      |          | level.                                   |                        |
+| DR-7  | From the southwest pin, the stock    | medium   | The trunk is built by script from        | own clock-tree check:  |
+|       | tree builder's buffer spacing gives  |          | inverters about 1.2 mm apart on met3 and | 3.844 ns insertion,    |
+|       | 4.1 to 5.0 ns of insertion at ss     |          | met4 with double width and spacing, with | 0.732 ns skew at ss in |
+|       | against the cap of 3.5 ns.           |          | west and column branches near the pin    | signoff_03, listed as  |
+|       |                                      |          | and leaf clusters of 300 um or less,     | open                   |
+|       |                                      |          | against a budget per level.              |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
-| DR-8  | Most sinks arrive at 2.9 ns and the  | medium   | Port registers are balanced to within    | sign-off's clock       |
-|       | SPI-4.2 registers at 3.55 ns, which  |          | 0.4 ns of their clock's mean arrival at  | check, and the         |
-|       | meets the skew limit but fails the   |          | every corner.                            | clock-tree insertion   |
-|       | 0.5 ns that sign-off allows port     |          |                                          | and skew script,       |
-|       | registers from the mean.             |          |                                          | covered by the         |
-|       |                                      |          |                                          | clock-tree runs, not   |
-|       |                                      |          |                                          | built yet              |
+| DR-8  | Most sinks arrive at 2.9 ns and the  | medium   | Port registers are balanced to within    | sign-off's clocks      |
+|       | SPI-4.2 registers at 3.55 ns, which  |          | 0.4 ns of their clock's mean arrival at  | check (passed in       |
+|       | meets the skew limit but fails the   |          | every corner.                            | signoff_03) and the    |
+|       | 0.5 ns that sign-off allows port     |          |                                          | own clock-tree check:  |
+|       | registers from the mean.             |          |                                          | port registers within  |
+|       |                                      |          |                                          | 0.177 ns of the mean   |
+|       |                                      |          |                                          |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
 | DR-9  | The limit of 72,000 cells lets the   | low      | No change. The limit is a ceiling at     | the run record of the  |
 |       | size check pass 108,000 logic cells. |          | twice the planned 36,000 cells, because  | first synthesis        |
@@ -84,11 +84,11 @@ ingress cycles where the case is on the ingress bus.
 |       |                                      |          | cell count at the first synthesis and by |                        |
 |       |                                      |          | CHANNELS.                                |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
-| DR-10 | A tree of 4.0 ns insertion and 0.9   | low      | No change in the limits. Sign-off's      | the clock-tree         |
-|       | ns skew would still pass sign-off.   |          | latency figure is the mean arrival and   | insertion and skew     |
-|       |                                      |          | its skew counts registers only, so the   | script, covered by the |
-|       |                                      |          | project's own script measures the latest | clock-tree runs, not   |
-|       |                                      |          | arrival and the skew over registers and  | built yet              |
+| DR-10 | A tree of 4.0 ns insertion and 0.9   | low      | No change in the limits. Sign-off's      | the own clock-tree     |
+|       | ns skew would still pass sign-off.   |          | latency figure is the mean arrival and   | check at every corner  |
+|       |                                      |          | its skew counts registers only, so the   | and mode, in make      |
+|       |                                      |          | project's own script measures the latest | signoff; its miss in   |
+|       |                                      |          | arrival and the skew over registers and  | signoff_03 is listed   |
 |       |                                      |          | SRAM clock pins at every corner, and a   |                        |
 |       |                                      |          | miss stands in signoff/pending.          |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+

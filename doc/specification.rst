@@ -610,11 +610,13 @@ The ``core_clk`` pin is at the southwest corner, while most of its loads (the
 SRAMs, the egress units and the SPI-4.2 registers) lie east and north, up to
 about 5 mm of route from the pin. At the stock tree builder's buffer spacing a
 tree costs about 0.75 to 1.1 ns/mm at ss, which would exceed the insertion cap.
-The upper levels are therefore built by script. A trunk of ``clkbuf_16``
-repeaters about 1.2 mm apart runs on met3 and met4 with double width and
-spacing. A branch to the west region is taken near the pin with delay matched
-to the trunk, and the tree builder is left only leaf clusters of 300 um or
-less. The SRAM clock pins join the register tree.
+The upper levels are therefore built by script. A trunk of inverters about
+1.2 mm apart runs on met3 and met4 with double width and spacing. A west
+branch and a column branch leave near the pin, a grid of six by five taps
+covers the east, and the tree builder is left only leaf clusters of 300 um or
+less below the taps. Each clock gate is copied once for every 300 um cell of
+its registers, so that no gated branch crosses the block. The SRAM clock pins
+join the register tree.
 
 The insertion delay of ``core_clk`` is budgeted per level at ss as follows.
 
@@ -631,7 +633,11 @@ The insertion delay must stay at or below 3.5 ns and the skew at or below
 0.7 ns at every corner, counting the SRAM clock pins. The port registers
 (SPI-4.2, ingress and ring) must arrive within 0.4 ns of their clock's mean
 arrival at every corner, because sign-off holds them to 0.5 ns and the ECO
-freezes the tree. The budgets are estimates until the first tree is built.
+freezes the tree. At the first tree that met the targets on placement
+estimates the levels took 1.50 ns (trunk), 0.95 ns (branch and tap) and 0.35
+to 0.50 ns (leaf), so the branch is over its share. On the routed layout of
+run signoff_03 the insertion is 3.844 ns and the skew 0.732 ns at ss, both
+over their limits, and the port registers lie within 0.177 ns of the mean.
 
 Power grid
 ==========
