@@ -134,7 +134,7 @@ $(PNR_DIR)/logs/check_floorplan.ok: $(PNR_DIR)/3_6_place_detail.def scripts/chec
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: floorplan place ci-flow check-floorplan check-floorplan-cases clean-pnr
+.PHONY: floorplan place ci-flow check-floorplan check-floorplan-routed check-floorplan-cases clean-pnr
 
 floorplan: $(PNR_DIR)/2_5_taps.odb
 
@@ -145,6 +145,11 @@ ci-flow: $(PNR_DIR)/logs/ci_checks.ok $(PNR_DIR)/logs/check_floorplan.ok check-f
          $(PNR_DIR)/reports/3_6_place.rpt
 
 check-floorplan: $(PNR_DIR)/logs/check_floorplan.ok
+
+# The routed layout is held to the utilization target within the tolerance
+check-floorplan-routed: $(PNR_DIR)/6_final.def scripts/check_floorplan.py $(FLOW_COMMON)
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl --routed \
+	  --lef $(CHECK_LEFS)
 
 # The good case must pass, and each bad case must fail the check that it
 # names in its own header
@@ -158,6 +163,11 @@ check-floorplan-cases:
 	    echo "$$case fails on $$check, as it must"; \
 	  else echo "$$case does not fail on '$$check'"; exit 1; fi; \
 	done
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_good.def --routed \
+	     --settings tests/cases/floorplan_settings.tcl --lef $(CHECK_LEFS) \
+	     | grep -x "FAIL outline and utilization" > /dev/null; then \
+	  echo "tests/cases/floorplan_good.def read as routed fails on outline and utilization, as it must"; \
+	else echo "tests/cases/floorplan_good.def read as routed does not fail on outline and utilization"; exit 1; fi
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
@@ -254,6 +264,7 @@ signoff:
 	$(MAKE) final gds views
 	status=0; \
 	$(MAKE) clock-check || status=1; \
+	$(MAKE) check-floorplan-routed || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; fi; \
 	exit $$status

@@ -17,19 +17,20 @@ set dont_use_cells          {*probe* *lpflow* *clkdly* *dlygate* *dlymetal*}
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Sized for 46% from the placed area at 64 channels, and to be fixed again
-# at RTL freeze
-set core_width              2880.0
-set core_height             2385.0
+# Sized for 46% from the routed areas of cells, taps and SRAMs at
+# 50 channels (3.04 mm2 over 6.62 mm2)
+set core_width              2830.0
+set core_height             2340.0
 set core_margin_x           10.12
 set core_margin_y           10.88
 set max_aspect              1.5
 
 # Placed utilization may lie this far under the target, for the clock tree
-# and repair still to come, and this far over it
+# and repair still to come. The routed layout keeps within the tolerance
+# on either side.
 set utilization_target      46.0
 set utilization_growth      8.0
-set utilization_tolerance   1.0
+set utilization_tolerance   0.5
 
 set signal_layer_min        met1
 set signal_layer_max        met4

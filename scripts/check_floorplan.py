@@ -444,7 +444,7 @@ def check_settings(settings):
     return problems
 
 
-def check_outline(design, settings, cells):
+def check_outline(design, settings, cells, routed):
     problems = []
     core = core_box(design)
     if core is None:
@@ -459,7 +459,10 @@ def check_outline(design, settings, cells):
             problems.append(f"core {name} {have:.2f} um differs from the setting {want:.2f} um")
     used = sum(area(c.box) for c in cells if c.box)
     utilization = 100.0 * used / (width * height)
-    low = number(settings, "utilization_target") - number(settings, "utilization_growth")
+    # A placed design may lie under the target by the growth still to come
+    # from the tree and repair, a routed one only by the tolerance
+    below = "utilization_tolerance" if routed else "utilization_growth"
+    low = number(settings, "utilization_target") - number(settings, below)
     high = number(settings, "utilization_target") + number(settings, "utilization_tolerance")
     print(f"     utilization {utilization:.2f}% (cells, taps and macros over the core), "
           f"window {low:.1f} to {high:.1f}%")
@@ -786,6 +789,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -811,7 +815,7 @@ def main():
     report = Report()
     checks = [
         ("settings", lambda: check_settings(settings)),
-        ("outline and utilization", lambda: check_outline(design, settings, cells)),
+        ("outline and utilization", lambda: check_outline(design, settings, cells, args.routed)),
         ("macros", lambda: check_macros(design, settings, macros)),
         ("keep-outs", lambda: check_keepouts(design, settings, cells)),
         ("eco band", lambda: check_eco_band(design, settings, cells)),
