@@ -108,6 +108,62 @@ proc ajman_budget {clock inputs in_budget outputs out_budget} {
     }
 }
 
+# Clocks of the registers at a chain's end, traced from a scan port
+# through the buffers and the output gate on its way. Before the chains
+# are stitched a scan port reaches no register, and is then timed against
+# every clock.
+proc ajman_scan_clocks {clock_of_cell port toward} {
+    if {$toward eq "loads"} {
+        set ahead input
+        set behind output
+    } else {
+        set ahead output
+        set behind input
+    }
+    set clocks {}
+    set nets [get_nets [get_full_name $port]]
+    for {set level 0} {$level < 8 && [llength $nets] > 0} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == $ahead"] {
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                if {[dict exists $clock_of_cell $name]} {
+                    lappend clocks [dict get $clock_of_cell $name]
+                    continue
+                }
+                foreach other [get_pins -quiet -of_objects $cell -filter "direction == $behind"] {
+                    set other_net [get_nets -quiet -of_objects $other]
+                    if {[llength $other_net] > 0} {
+                        lappend next $other_net
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength $clocks] == 0} {
+        set clocks {core_clk ing_clk ring_clk}
+    }
+    return $clocks
+}
+
+proc ajman_scan_budget {port clocks direction budget} {
+    set add {}
+    foreach clock $clocks {
+        set outside [at_mean_arrival $clock]
+        if {$direction eq "input"} {
+            set_input_delay  {*}$outside -max $budget {*}$add $port
+            set_input_delay  {*}$outside -min 0.0           -add_delay $port
+        } else {
+            set_output_delay {*}$outside -max $budget {*}$add $port
+            set_output_delay {*}$outside -min 0.0           -add_delay $port
+        }
+        set add -add_delay
+    }
+}
+
 set ingress_inputs  [get_ports {ing_pav ing_val ing_sop ing_eop ing_err ing_mod[*] ing_prty ing_data[*]}]
 set ingress_outputs [get_ports {ing_addr[*] ing_sel ing_enb_n}]
 set spi_inputs      [get_ports {spi_tstat[*]}]
@@ -124,18 +180,25 @@ if {$timing_mode eq "func"} {
     ajman_budget core_clk $spi_inputs     $shift_budget $spi_outputs     $shift_budget
     ajman_budget ring_clk $ring_inputs    $shift_budget $ring_outputs    $shift_budget
 
-    # A chain stays inside one clock domain, but which one is set by the
-    # stitching, so the scan ports are timed against all three clocks.
-    set scan_inputs  [get_ports {scan_in[*]}]
-    set scan_outputs [get_ports {scan_out[*]}]
-    set add {}
+    # Each chain lies in one clock domain, so its scan ports are timed
+    # against that clock alone. The domain is read from the register
+    # behind each scan_in and the register ahead of each scan_out. Against
+    # the other clocks' arrivals, some 3.8 ns apart, every chain start would
+    # show a hold miss that the tester never sees.
+    set clock_of_cell [dict create]
     foreach clock {core_clk ing_clk ring_clk} {
-        set outside [at_mean_arrival $clock]
-        set_input_delay  {*}$outside -max $shift_budget {*}$add $scan_inputs
-        set_input_delay  {*}$outside -min 0.0           -add_delay $scan_inputs
-        set_output_delay {*}$outside -max $shift_budget {*}$add $scan_outputs
-        set_output_delay {*}$outside -min 0.0           -add_delay $scan_outputs
-        set add -add_delay
+        foreach cell [all_registers -clock $clock -cells] {
+            dict set clock_of_cell [get_full_name $cell] $clock
+        }
+    }
+
+    foreach port [get_ports {scan_in[*]}] {
+        set clocks [ajman_scan_clocks $clock_of_cell $port loads]
+        ajman_scan_budget $port $clocks input $shift_budget
+    }
+    foreach port [get_ports {scan_out[*]}] {
+        set clocks [ajman_scan_clocks $clock_of_cell $port drivers]
+        ajman_scan_budget $port $clocks output $shift_budget
     }
 }
 
