@@ -194,9 +194,26 @@ $(PNR_DIR)/5_1_route_global.odb: $(PNR_DIR)/4_3_shift_repair.odb flow/route_glob
 $(PNR_DIR)/5_2_route_detail.odb: $(PNR_DIR)/5_1_route_global.odb flow/route_detail.tcl
 	$(call run_stage,route_detail,$(LATE_ENV))
 
+# Extraction rules by corner, as sign-off extracts: largest wire RC at ss,
+# smallest at ff
+RC_RULES_DIR          := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_RULES_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RC_RULES_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+REPAIR_CORNERS        := ss_100C_1v60 ff_n40C_1v95
+
+$(PNR_DIR)/5_2_%.spef: $(PNR_DIR)/5_2_route_detail.odb flow/extract.tcl
+	@echo "layout: extract $*"
+	$(FLOW_ENV) EXTRACT_STAGE=5_2_route_detail EXTRACT_CORNER=$* EXTRACT_RULES=$(RC_RULES_$*) \
+	  EXTRACT_SPEF=$(abspath $@) $(PNR_RUN) -log $(PNR_DIR)/logs/extract_$*.log flow/extract.tcl \
+	  > /dev/null 2>&1 || { tail -5 $(PNR_DIR)/logs/extract_$*.log; exit 1; }
+
+$(PNR_DIR)/5_3_route_repair.odb: $(PNR_DIR)/5_2_route_detail.odb \
+                                 $(foreach c,$(REPAIR_CORNERS),$(PNR_DIR)/5_2_$(c).spef) flow/route_repair.tcl
+	$(call run_stage,route_repair,$(LATE_ENV))
+
 FINAL_NETLIST := $(PNR_DIR)/$(TOP)_final.v
 
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(FINAL_NETLIST) &: $(PNR_DIR)/5_2_route_detail.odb flow/finish.tcl
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(FINAL_NETLIST) &: $(PNR_DIR)/5_3_route_repair.odb flow/finish.tcl
 	$(call run_stage,finish,$(LATE_ENV) FINAL_NETLIST=$(abspath $(FINAL_NETLIST)))
 
 # ----------------------------------------------------------------------
@@ -245,7 +262,7 @@ $(HANDOFF_DIR)/ajman_agg.v: $(FINAL_NETLIST)
 
 cts: $(PNR_DIR)/4_3_shift_repair.odb
 
-route: $(PNR_DIR)/5_2_route_detail.odb
+route: $(PNR_DIR)/5_3_route_repair.odb
 
 final: $(PNR_DIR)/6_final.def $(PNR_DIR)/reports/6_final.rpt $(PNR_DIR)/reports/6_final.png
 

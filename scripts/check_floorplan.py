@@ -18,6 +18,9 @@ SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
 SUPPLY_LAYERS = ("met1", "met4", "met5")
 CHAIN_LIMIT = 900
 
+# SPI-4.2 buses on the north edge after the ECO, from west to east
+SPI_NORTH_ORDER = ("spi_tstat", "spi_tctl", "spi_tdat")
+
 ROTATED = {"W", "E", "FW", "FE"}
 FLIPPED_X = "FS"
 UPRIGHT = "N"
@@ -645,7 +648,27 @@ def side_of(design, box):
     return min(distances, key=distances.get), distances
 
 
-def check_pins(design, settings):
+def check_bit_order(design):
+    problems = []
+    east_of = None
+    for bus in SPI_NORTH_ORDER:
+        bits = []
+        for name, pin in design.pins.items():
+            match = re.match(re.escape(bus) + r"\[(\d+)\]$", name)
+            if match and pin.shapes:
+                bits.append((int(match.group(1)), centre(pin.shapes[0][1])[0], name))
+        bits.sort()
+        for (_, west_x, west), (_, east_x, east) in zip(bits, bits[1:]):
+            if east_x <= west_x:
+                problems.append(f"{east} is not east of {west}")
+        if bits and east_of is not None and min(x for _, x, _ in bits) <= east_of[1]:
+            problems.append(f"{bus} does not lie east of {east_of[0]}")
+        if bits:
+            east_of = (bus, max(x for _, x, _ in bits))
+    return problems
+
+
+def check_pins(design, settings, spi_edge="east"):
     problems = []
     x0, y0, x1, y1 = design.die
     resets = set(settings["async_reset_ports"])
@@ -677,11 +700,16 @@ def check_pins(design, settings):
             elif name.startswith("ing_"):
                 if side != "west":
                     problems.append(f"{name} is on the {side} edge, not the west")
+            elif name.startswith("spi_") and spi_edge == "north":
+                if side != "north":
+                    problems.append(f"{name} is on the {side} edge, not the north")
             elif name.startswith("spi_"):
                 if side != "east" or point[1] < (y0 + y1) / 2.0:
                     problems.append(f"{name} is not on the north half of the east edge")
             else:
                 problems.append(f"{name} belongs to no interface with an edge")
+    if spi_edge == "north":
+        problems.extend(check_bit_order(design))
     return problems
 
 
@@ -720,7 +748,9 @@ def check_chains(design, netlist, settings):
 
     def is_output_gate(load):
         inst, pin = load
-        if pin != "A" or netlist.master(inst) != settings["scan_and_master"]:
+        # Repair may resize the gate, so any drive of its master's family
+        family = re.sub(r"_\d+$", "", settings["scan_and_master"])
+        if pin != "A" or re.sub(r"_\d+$", "", netlist.master(inst) or "") != family:
             return False
         out = netlist.pin_net.get((inst, "X"))
         return any(kind == "port" and name.startswith("scan_out[")
@@ -790,6 +820,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--routed", action="store_true")
+    parser.add_argument("--spi-edge", choices=("east", "north"), default="east",
+                        help="edge of the SPI-4.2 pins: east in the base revision, north after the ECO")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -810,6 +842,9 @@ def main():
             print(f"FAIL no LEF for {component.master}")
             return 1
         component.is_block = macro.kind == "BLOCK"
+        # Fill cells of a routed layout take no part in utilization
+        if component.master in settings.get("fill_cells", []):
+            continue
         cells.append(component)
 
     report = Report()
@@ -820,7 +855,7 @@ def main():
         ("keep-outs", lambda: check_keepouts(design, settings, cells)),
         ("eco band", lambda: check_eco_band(design, settings, cells)),
         ("fences", lambda: check_fences(design, settings)),
-        ("pin sides", lambda: check_pins(design, settings)),
+        ("pin sides", lambda: check_pins(design, settings, args.spi_edge)),
         ("routing layers", lambda: check_layers(design)),
         ("scan chains", lambda: check_chains(design, netlist, settings)),
     ]
