@@ -75,6 +75,19 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Functional mode holds the test inputs by case analysis, and repair
+# then leaves their nets alone, whose slew sign-off still judges. So
+# their case is lifted while the electrical repair runs.
+proc repair_design_all {args} {
+  if {$::env(SIGNOFF_MODE) ne "func"} {
+    error "repair_design_all runs in func mode only"
+  }
+  set held [get_ports $::test_input_ports]
+  unset_case_analysis $held
+  repair_design {*}$args
+  set_case_analysis 0 $held
+}
+
 # ----------------------------------------------------------------------
 # Queries
 # ----------------------------------------------------------------------

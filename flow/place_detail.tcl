@@ -40,7 +40,7 @@ improve_placement
 # Cells that legalization moved far, mostly buffers that repair had put
 # over the SRAMs, leave long wires behind, so repair runs once more
 estimate_parasitics -placement
-repair_design
+repair_design_all
 detailed_placement
 check_placement
 

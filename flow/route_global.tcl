@@ -42,7 +42,7 @@ check_antennas -report_file $build_dir/reports/5_1_antenna.rpt
 # Setup repair keeps every buffer, since in func mode the hold buffers of
 # the scan shift paths look idle and would go
 global_route -start_incremental
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 legalize

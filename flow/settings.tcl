@@ -93,6 +93,9 @@ set tap_distance            14.0
 # ----------------------------------------------------------------------
 
 set scan_chain_max          900
+set test_input_ports        {scan_in[*] scan_en test_mode}
+set test_output_ports       {scan_out[*]}
+set port_buffer             sky130_fd_sc_hd__buf_2
 set scan_and_master         sky130_fd_sc_hd__and2_1
 set clock_ports             {core_clk ing_clk ring_clk}
 set async_reset_ports       {core_rst_n ing_rst_n ring_rst_n}
@@ -150,6 +153,14 @@ set shift_hold_margin       0.10
 # ----------------------------------------------------------------------
 
 set route_adjustment        0.0
+
+# Repair on the extraction after detailed routing, which is sign-off's,
+# so the hold margin is small. Contact and via resistances of the kit,
+# ohms a cut.
+set route_slew_margin       10
+set route_cap_margin        10
+set route_hold_margin       0.03
+set cut_resistance          {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set antenna_diode           sky130_fd_sc_hd__diode_2
 set antenna_margin          30
 set antenna_rounds          5

@@ -97,7 +97,6 @@ CLOCK_TABLES   := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES
 CLOCK_LIMITS   := --limited-clocks core_clk --insertion-max 3.5 --skew-max 0.7 --port-offset-max 0.4
 
 # Extraction rules by corner: largest wire RC at ss, smallest at ff
-RC_RULES_DIR          := $(PDK_ROOT)/sky130A/libs.tech/openlane
 CLOCK_RC_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 CLOCK_RC_tt_025C_1v80 := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 CLOCK_RC_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------
+# route_repair.tcl : slew, capacitance and hold repair on the extraction
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/late_common.tcl
+
+set corners {ss_100C_1v60 ff_n40C_1v95}
+read_corner_views $corners
+load_stage 5_2_route_detail
+read_tree_constraints
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_2_$corner.spef
+}
+
+proc report_state {} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+}
+report_state
+
+# ----------------------------------------------------------------------
+# Repair with every present cell locked
+# ----------------------------------------------------------------------
+
+# Only new and resized cells may move, so that the routes of the rest
+# stay as they are
+set masters [dict create]
+set locked {}
+foreach inst [[block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+repair_design_all -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -hold -hold_margin $route_hold_margin -skip_buffer_removal
+set_placement_padding -masters $::tie_master -left 1 -right 1
+join_fence_groups
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# The routes of every net at a new or resized cell are taken up
+set changed 0
+set nets {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route repair: $changed cells added or resized, [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $trunk_layers
+set violations_report $build_dir/reports/5_3_route_drc.rpt
+detailed_route -output_drc $violations_report \
+  -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+  -verbose 1
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $build_dir/reports/5_3_antenna.rpt]
+  puts "antenna round $round: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_route -output_drc $violations_report \
+    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+    -verbose 1
+}
+
+save_stage 5_3_route_repair
