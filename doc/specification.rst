@@ -541,13 +541,16 @@ Outline
 The outline is a rectangle of aspect at most 1.5:1 at 46 % utilization,
 counted as the area of standard cells, taps and macros over the core. The
 macros cover 2.48 mm2 (eight data macros of 683.1 um by 416.54 um and the tag
-macro of 455.3 um by 446.46 um). With an estimated 0.45 to 0.55 mm2 of
-standard cells, the core is 6.37 to 6.59 mm2. The trial core of 2.80 mm by
-2.32 mm (6.50 mm2) was 47.85 % full after the first placement, before the
-clock tree and repair, so the core is now 2.88 mm wide and 2.385 mm high
-(6.87 mm2, aspect 1.21). The routed layout at 50 channels fills it to
-44.18 %. The outline is fixed at RTL freeze from the area measured after scan
-insertion, the clock tree and repair.
+macro of 455.3 um by 446.46 um). The routed layout of run signoff_03 held
+0.491 mm2 of standard cells and 0.070 mm2 of taps, so the three together
+need 3.04 mm2, and 46 % of it is a core of 6.61 mm2. The core is 2.83 mm wide
+and 2.34 mm high (6.62 mm2, aspect 1.21), with a margin of 10.12 um by
+10.88 um to the die (6.73 mm2). The limit on the die area is the
+specification's goal of 6.75 mm2.
+
+The floorplan check holds the routed layout to 46 % within half a point,
+without fill cells, and the placed design to between 38 % and 46.5 %, since
+the clock tree and repair add area after placement.
 
 Macro array and regions
 -----------------------
@@ -572,12 +575,29 @@ East of the array           pair capture registers, convergence, DIP-4, framer,
                             status receiver, credit table, scheduler, ``u_tag``
 South edge                  ring node, register handshake, reset synchronizers,
                             test ports
-Beside its readers          register file
+Beside its readers          register file, north of ``u_tag``
 Northeast, within 300 um    SPI-4.2 output and status input registers
 ==========================  ======================================================
 
 Each pair's read pins get their capture registers or a buffer within about
 150 um, because ``dout1`` drives at most 27.6 fF.
+
+The ingress registers and their input logic are held in a region along the
+west edge, 1000 um high and centred on the core. The write bus of rows 1
+and 2 leaves the ingress region through the mouth of the middle write
+channel, and a region of 800 um packed its logic into that mouth until
+global routing asked for 148 % of the tracks there (run route_03).
+
+The egress units sit between the two read channels and the SPI-4.2 pins,
+north of ``u_tag``, which leaves the southeast quarter of the core almost
+empty. The register file stays beside its readers there, because each of
+its per-channel and calendar fields feeds a 50-way multiplexer in the
+scheduler, the credit table or the status receiver. Fenced into the
+southeast quarter, nearer the ring pins and the clock pin, its registers
+crowded the fence's north edge, timing on ``core_clk`` fell from +0.983 ns
+to +0.587 ns after placement and repair added 4,900 cells (run place_06).
+Global routing shows no overflow north of ``u_tag``, and its most used
+cells lie at the east edge of the ingress region.
 
 Pins
 ----

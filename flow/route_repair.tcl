@@ -39,6 +39,13 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 repair_design_all -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -hold -hold_margin $route_hold_margin -skip_buffer_removal
+
+# A resized cell keeps its lock, but may now overlap its neighbours
+foreach inst $locked {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set_placement_padding -masters $::tie_master -left 1 -right 1
 join_fence_groups
 detailed_placement

@@ -107,7 +107,10 @@ set async_reset_ports       {core_rst_n ing_rst_n ring_rst_n}
 set place_density           0.50
 set spi_fence_size          300.0
 set spi_register_names      {u_tx_framer.tdat_q* u_tx_framer.tctl_q* u_stat_rx.tstat_q*}
-set ingress_fence_height    800.0
+# The ingress fence spans the mouth of the middle write channel, through
+# which the write bus of rows 1 and 2 leaves the ingress region. At 800 um
+# its logic packed that mouth to 148 % of the routing capacity.
+set ingress_fence_height    1000.0
 set ingress_register_names  {u_ing_rx.* u_poll_arb.* u_room_sync.* u_ing_fifo.*}
 set south_register_names    {u_ring_node.* u_ring_reset.* u_ring_sees_core.* u_reg_cdc.req*
                              u_reg_cdc.read_data* u_reg_cdc.u_ack_sync.*}

@@ -37,12 +37,12 @@ lef  = "build/pnr/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef  = "build/pnr/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
-# The macros' 0.04 ns slew limit on address and mask pins lies below what
-# any kit cell drives; the SDC's design limit holds them instead.
+# The macros' 0.04 ns slew limit on address and mask pins is the top of
+# their view's input slew index; the SDC's design limit holds them instead.
 [[timing.macro_pin]]
 name   = ["u_data_*.u_macro/addr0*", "u_data_*.u_macro/addr1*", "u_data_*.u_macro/wmask0*",
           "u_tag.u_macro/addr0*", "u_tag.u_macro/addr1*", "u_tag.u_macro/wmask0*"]
-reason = "the Liberty limit of 0.04 ns is below the reach of every driver in the kit, so the design limit of the SDC applies"
+reason = "the SRAM view is characterized for input slews up to 0.04 ns only and sets its limit there; the fastest kit driver at ss (clkinv_16) reaches 0.024 ns at the pin's 6.9 fF with a 10 ps input but 0.054 to 0.059 ns with a 0.22 ns input at 10.7 fF, so each of the 197 pins would need its own strongest inverter at the pin; the SDC's design limit of 0.75 ns applies, and SRAM timing beyond its table is an estimate"
 
 # ----------------------------------------------------------------------
 # Power
