@@ -54,6 +54,11 @@ Channels numbered ``CHANNELS`` or above are never polled, selected or granted,
 and their per-channel state is not built. Channel numbers are 6 bits wide
 everywhere.
 
+The planned size is about 36,000 cells, and synthesis at 50 channels gives
+35,939 (7,117 flops). The specification's ``cells`` limit of 72,000 is the
+ceiling of the size check and not the planned size. It is set at twice the
+plan because the synthesis settings alone move the count by about half.
+
 Clocks and resets
 =================
 
