@@ -84,6 +84,10 @@ proc repair_design_all {args} {
   }
   set held [get_ports $::test_input_ports]
   unset_case_analysis $held
+
+  # Timing is brought up to date first, or repair still takes the test
+  # nets for constants
+  report_tns
   repair_design {*}$args
   set_case_analysis 0 $held
 }

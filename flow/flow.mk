@@ -201,19 +201,41 @@ RC_RULES_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RC_RULES_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 REPAIR_CORNERS        := ss_100C_1v60 ff_n40C_1v95
 
-$(PNR_DIR)/5_2_%.spef: $(PNR_DIR)/5_2_route_detail.odb flow/extract.tcl
-	@echo "layout: extract $*"
-	$(FLOW_ENV) EXTRACT_STAGE=5_2_route_detail EXTRACT_CORNER=$* EXTRACT_RULES=$(RC_RULES_$*) \
-	  EXTRACT_SPEF=$(abspath $@) $(PNR_RUN) -log $(PNR_DIR)/logs/extract_$*.log flow/extract.tcl \
-	  > /dev/null 2>&1 || { tail -5 $(PNR_DIR)/logs/extract_$*.log; exit 1; }
+# extract_stage STAGE CORNER: parasitics of a routed stage at one corner
+define extract_stage
+$(PNR_DIR)/$(1)_$(2).spef: $(PNR_DIR)/$(1).odb flow/extract.tcl
+	@echo "layout: extract $(1) at $(2)"
+	@$(FLOW_ENV) EXTRACT_STAGE=$(1) EXTRACT_CORNER=$(2) EXTRACT_RULES=$(RC_RULES_$(2)) \
+	  EXTRACT_SPEF=$$(abspath $$@) $(PNR_RUN) -log $(PNR_DIR)/logs/extract_$(1)_$(2).log flow/extract.tcl \
+	  > /dev/null 2>&1 || { tail -5 $(PNR_DIR)/logs/extract_$(1)_$(2).log; exit 1; }
+endef
+$(foreach s,5_2_route_detail 5_3_route_shift 5_4_route_repair,$(foreach c,$(REPAIR_CORNERS),$(eval $(call extract_stage,$(s),$(c)))))
 
-$(PNR_DIR)/5_3_route_repair.odb: $(PNR_DIR)/5_2_route_detail.odb \
-                                 $(foreach c,$(REPAIR_CORNERS),$(PNR_DIR)/5_2_$(c).spef) flow/route_repair.tcl
-	$(call run_stage,route_repair,$(LATE_ENV))
+# Hold of the shift paths first, whose scan ports have their own clocks,
+# then the functional repair of slew, load and hold on the newest
+# extraction, so that the electrical repair sees the routes it judges
+$(PNR_DIR)/5_3_route_shift.odb: $(foreach c,$(REPAIR_CORNERS),$(PNR_DIR)/5_2_route_detail_$(c).spef) \
+                                flow/route_repair.tcl
+	$(call run_stage,route_repair,$(LATE_ENV) REPAIR_IN=5_2_route_detail REPAIR_OUT=5_3_route_shift \
+	  SIGNOFF_MODE=shift)
+	@mv $(PNR_DIR)/logs/route_repair.log $(PNR_DIR)/logs/route_repair_shift.log
+
+$(PNR_DIR)/5_4_route_repair.odb: $(foreach c,$(REPAIR_CORNERS),$(PNR_DIR)/5_3_route_shift_$(c).spef) \
+                                 flow/route_repair.tcl
+	$(call run_stage,route_repair,$(LATE_ENV) REPAIR_IN=5_3_route_shift REPAIR_OUT=5_4_route_repair)
+	@mv $(PNR_DIR)/logs/route_repair.log $(PNR_DIR)/logs/route_repair_func.log
+
+# A net that repair splits near an SRAM may be routed round the macro's
+# halo, longer than repair foresaw, so a second round on the new
+# extraction mends what the first left
+$(PNR_DIR)/5_5_route_repair.odb: $(foreach c,$(REPAIR_CORNERS),$(PNR_DIR)/5_4_route_repair_$(c).spef) \
+                                 flow/route_repair.tcl
+	$(call run_stage,route_repair,$(LATE_ENV) REPAIR_IN=5_4_route_repair REPAIR_OUT=5_5_route_repair)
+	@mv $(PNR_DIR)/logs/route_repair.log $(PNR_DIR)/logs/route_repair_func_2.log
 
 FINAL_NETLIST := $(PNR_DIR)/$(TOP)_final.v
 
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(FINAL_NETLIST) &: $(PNR_DIR)/5_3_route_repair.odb flow/finish.tcl
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(FINAL_NETLIST) &: $(PNR_DIR)/5_5_route_repair.odb flow/finish.tcl
 	$(call run_stage,finish,$(LATE_ENV) FINAL_NETLIST=$(abspath $(FINAL_NETLIST)))
 
 # ----------------------------------------------------------------------
@@ -224,7 +246,6 @@ SRAM_GDS      := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 CELL_GDS      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 FINAL_GDS     := $(PNR_DIR)/6_final.gds
 HANDOFF_DIR   := $(BUILD)/handoff
-VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 $(PNR_DIR)/reports/6_final.rpt: $(PNR_DIR)/6_final.odb flow/report_final.tcl
 	$(call run_stage,report_final,$(LATE_ENV))
@@ -245,31 +266,133 @@ $(PNR_DIR)/reports/6_final.png: $(PNR_DIR)/6_final.def flow/picture.tcl
 	  PICTURE_WIDTH=1200 openroad -no_splash -exit flow/picture.tcl \
 	  > $(PNR_DIR)/logs/picture_final.log 2>&1
 
-# One corner a session, so that no view takes another corner's delays
-$(HANDOFF_DIR)/ajman_agg_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl
-	$(call run_stage,views,$(LATE_ENV) VIEW_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-	  VIEW_SHARED=$(if $(filter tt_025C_1v80,$*),1,0))
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
 
-$(HANDOFF_DIR)/ajman_agg.gds: $(FINAL_GDS)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+VIEW_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES       := func shift
+VIEW_SDC         := $(LAYOUT_SDC)
+VIEW_RC_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+VIEW_RC_tt_025C_1v80 := $(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+VIEW_RC_ff_n40C_1v95 := $(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 
-$(HANDOFF_DIR)/ajman_agg.v: $(FINAL_NETLIST)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# view_session STEP,FOLDER,LOG,VARIABLES: one session of flow/views.tcl
+define view_session
+	@mkdir -p $(2)/logs
+	@echo "views: $(3)"
+	@$(FLOW_ENV) $(LATE_ENV) VIEW_TOP=$(TOP) VIEW_STEP=$(1) VIEW_DIR=$(abspath $(2)) $(4) \
+	  $(PNR_RUN) -log $(2)/logs/$(3).log flow/views.tcl > /dev/null 2>&1 \
+	  || { grep -E '^(Error|\[ERROR|FAIL)' $(2)/logs/$(3).log; echo "views: $(3) failed, see $(2)/logs/$(3).log"; exit 1; }
+	@grep -E '^(FAIL|views:) ' $(2)/logs/$(3).log || true
+endef
 
-.PHONY: cts route final gds views signoff clock-check
+# handoff_views TARGET,DATABASE,NETLIST,GDS,FOLDER,SPI_OUTPUT_NS,SPI_INPUT_NS[,SDC]
+# The views of one revision, built and checked under the phony TARGET.
+# Parasitics are extracted as the flow extracts them, with the cut
+# resistances of the settings and the kit's rules for each corner.
+define handoff_views
+$(5)/$(TOP)_%.spef: $(2) flow/extract.tcl $(FLOW_COMMON)
+	@mkdir -p $(5)/logs
+	@echo "views: extract $$*"
+	@$(FLOW_ENV) PNR_DIR=$(abspath $(dir $(2))) EXTRACT_STAGE=$(basename $(notdir $(2))) \
+	  EXTRACT_CORNER=$$* EXTRACT_RULES=$$(VIEW_RC_$$*) EXTRACT_SPEF=$$(abspath $$@) \
+	  $(PNR_RUN) -log $(5)/logs/extract_$$*.log flow/extract.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(5)/logs/extract_$$*.log; exit 1; }
+
+$(5)/$(TOP)_%.lib $(5)/work/clock_to_output_%.tsv: $(5)/$(TOP)_%.spef $(2) $(or $(8),$(VIEW_SDC)) \
+    flow/views.tcl $(LATE_COMMON)
+	$$(call view_session,liberty,$(5),liberty_$$*,VIEW_CORNER=$$* VIEW_DB=$(abspath $(2)) \
+	  VIEW_SPEF=$$(abspath $$<) VIEW_SDC=$(abspath $(or $(8),$(VIEW_SDC))) \
+	  SPI_OUTPUT_BUDGET_NS=$(6) SPI_INPUT_BUDGET_NS=$(7))
+
+$(5)/$(TOP)_%.sdc: $(foreach c,$(VIEW_CORNERS),$(5)/$(TOP)_$(c).spef) $(2) $(or $(8),$(VIEW_SDC)) \
+    flow/views.tcl $(LATE_COMMON)
+	$$(call view_session,constraints,$(5),constraints_$$*,VIEW_MODE=$$* VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  VIEW_SPEFS="$(foreach c,$(VIEW_CORNERS),$(abspath $(5)/$(TOP)_$(c).spef))" VIEW_DB=$(abspath $(2)) \
+	  VIEW_SDC=$(abspath $(or $(8),$(VIEW_SDC))) SPI_OUTPUT_BUDGET_NS=$(6) SPI_INPUT_BUDGET_NS=$(7))
+
+$(5)/$(TOP).lef: $(2) flow/views.tcl
+	$$(call view_session,abstract,$(5),abstract,VIEW_DB=$(abspath $(2)))
+
+$(5)/$(TOP).gds: $(4)
+	@mkdir -p $(5)
+	cp $$< $$@
+
+$(5)/$(TOP).v: $(3)
+	@mkdir -p $(5)
+	cp $$< $$@
+
+$(5)/logs/views.ok: $(foreach c,$(VIEW_CORNERS),$(5)/$(TOP)_$(c).lib $(5)/$(TOP)_$(c).spef) \
+                    $(foreach m,$(VIEW_MODES),$(5)/$(TOP)_$(m).sdc) \
+                    $(5)/$(TOP).lef $(5)/$(TOP).gds $(5)/$(TOP).v
+	$$(call view_session,check_model,$(5),check_model,VIEW_LEF=$(abspath $(5)/$(TOP).lef) \
+	  VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(abspath $(5)/$(TOP)_$(c).lib))" \
+	  VIEW_ARC_FILES="$(foreach c,$(VIEW_CORNERS),$(abspath $(5)/work/clock_to_output_$(c).tsv))")
+	$$(call view_session,check_netlist,$(5),check_netlist_func,VIEW_MODE=func \
+	  VIEW_SDC=$(abspath $(5)/$(TOP)_func.sdc) $(call view_netlist_variables,$(5)))
+	$$(call view_session,check_netlist,$(5),check_netlist_shift,VIEW_MODE=shift \
+	  VIEW_SDC=$(abspath $(5)/$(TOP)_shift.sdc) $(call view_netlist_variables,$(5)))
+	@touch $$@
+
+.PHONY: $(1)
+$(1): $(5)/logs/views.ok
+endef
+
+# view_netlist_variables FOLDER: the hand-off netlist and its parasitics
+view_netlist_variables = VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_NETLIST=$(abspath $(1)/$(TOP).v) \
+  VIEW_SPEFS="$(foreach c,$(VIEW_CORNERS),$(abspath $(1)/$(TOP)_$(c).spef))"
+
+# The base revision's views; eco/eco.mk calls handoff_views for its own
+$(eval $(call handoff_views,views,$(PNR_DIR)/6_final.odb,$(FINAL_NETLIST),$(FINAL_GDS),$(HANDOFF_DIR),5.1,5.1))
+
+# ----------------------------------------------------------------------
+# Bad inputs of the view checks
+# ----------------------------------------------------------------------
+
+VIEW_CASES    := tests/cases
+VIEW_CASE_DIR := $(BUILD)/checks/cases/views
+
+# view_case CHECK,LOG,CASES: the log must hold a FAIL line for each line
+# that the case files name in their headers
+define view_case
+	@lines=$$(sed -n 's|^[#/ ]*Must fail the $(1) check on: ||p' $(3)); \
+	if [ -z "$$lines" ]; then echo "no failure of the $(1) check is named in $(3)"; exit 1; fi; \
+	echo "$$lines" | while read -r line; do \
+	  grep -q "^FAIL .*$$line" $(2) || { echo "the $(1) check does not fail on '$$line'"; exit 1; }; \
+	  echo "the $(1) check fails on '$$line', as it must"; \
+	done
+endef
+
+# The model check reads the case files alone. The netlist check is given
+# the base revision's views with one bad file.
+views-check-cases: $(HANDOFF_DIR)/logs/views.ok
+	@rm -rf $(VIEW_CASE_DIR)
+	@mkdir -p $(VIEW_CASE_DIR)
+	@if $(FLOW_ENV) $(LATE_ENV) VIEW_TOP=$(TOP) VIEW_STEP=check_model VIEW_DIR=$(abspath $(VIEW_CASE_DIR)) \
+	    VIEW_LEF=$(abspath $(VIEW_CASES)/views_probe.lef) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    VIEW_LIBS="$(abspath $(addprefix $(VIEW_CASES)/,views_ss.lib views_tt.lib views_bad_ff.lib))" \
+	    VIEW_ARC_FILES=$(abspath $(VIEW_CASES)/views_clock_to_output.tsv) \
+	    $(PNR_RUN) -log $(VIEW_CASE_DIR)/check_model.log flow/views.tcl > /dev/null 2>&1; then \
+	  echo "the bad timing views pass the view check"; exit 1; fi
+	$(call view_case,view,$(VIEW_CASE_DIR)/check_model.log,$(VIEW_CASES)/views_probe.lef $(VIEW_CASES)/views_bad_ff.lib)
+	@if $(FLOW_ENV) $(LATE_ENV) VIEW_TOP=$(TOP) VIEW_STEP=check_netlist VIEW_DIR=$(abspath $(VIEW_CASE_DIR)) \
+	    VIEW_MODE=func VIEW_SDC=$(abspath $(HANDOFF_DIR)/$(TOP)_func.sdc) VIEW_CORNERS="$(VIEW_CORNERS)" \
+	    VIEW_NETLIST=$(abspath $(HANDOFF_DIR)/$(TOP).v) \
+	    VIEW_SPEFS="$(foreach c,$(VIEW_CORNERS),$(abspath $(VIEW_CASES)/views_no_parasitics.spef))" \
+	    $(PNR_RUN) -log $(VIEW_CASE_DIR)/check_netlist.log flow/views.tcl > /dev/null 2>&1; then \
+	  echo "the netlist without parasitics passes the view check"; exit 1; fi
+	$(call view_case,view,$(VIEW_CASE_DIR)/check_netlist.log,$(VIEW_CASES)/views_no_parasitics.spef)
+
+.PHONY: cts route final gds views views-check-cases signoff clock-check
 
 cts: $(PNR_DIR)/4_3_shift_repair.odb
 
-route: $(PNR_DIR)/5_3_route_repair.odb
+route: $(PNR_DIR)/5_5_route_repair.odb
 
 final: $(PNR_DIR)/6_final.def $(PNR_DIR)/reports/6_final.rpt $(PNR_DIR)/reports/6_final.png
 
 gds: $(FINAL_GDS)
-
-views: $(foreach c,$(VIEW_CORNERS),$(HANDOFF_DIR)/ajman_agg_$(c).lib) \
-       $(HANDOFF_DIR)/ajman_agg.gds $(HANDOFF_DIR)/ajman_agg.v
 
 clock-check: $(PNR_DIR)/reports/6_final_clocks.rpt
 
@@ -282,6 +405,7 @@ signoff:
 	status=0; \
 	$(MAKE) clock-check || status=1; \
 	$(MAKE) check-floorplan-routed || status=1; \
+	$(MAKE) views-check-cases || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; fi; \
 	exit $$status

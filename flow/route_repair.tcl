@@ -1,15 +1,20 @@
 # ----------------------------------------------------------------------
-# route_repair.tcl : slew, capacitance and hold repair on the extraction
+# route_repair.tcl : repair of a routed stage on its extraction, one mode
 # ----------------------------------------------------------------------
+
+# Functional mode repairs slew, load and hold, shift mode hold alone
+set repair_mode $::env(SIGNOFF_MODE)
+set stage_in    $::env(REPAIR_IN)
+set stage_out   $::env(REPAIR_OUT)
 
 source $::env(FLOW_DIR)/late_common.tcl
 
 set corners {ss_100C_1v60 ff_n40C_1v95}
 read_corner_views $corners
-load_stage 5_2_route_detail
+load_stage $stage_in
 read_tree_constraints
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_2_$corner.spef
+  read_spef -corner $corner $build_dir/${stage_in}_$corner.spef
 }
 
 proc report_state {} {
@@ -36,19 +41,32 @@ foreach inst [[block] getInsts] {
   }
 }
 
-global_route -start_incremental
-repair_design_all -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -hold -hold_margin $route_hold_margin -skip_buffer_removal
-
 # A resized cell keeps its lock, but may now overlap its neighbours
-foreach inst $locked {
-  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+proc legalize_changed {} {
+  foreach inst $::locked {
+    if {[dict get $::masters [$inst getName]] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
   }
+  set_placement_padding -masters $::tie_master -left 1 -right 1
+  join_fence_groups
+  detailed_placement
 }
-set_placement_padding -masters $::tie_master -left 1 -right 1
-join_fence_groups
-detailed_placement
+
+global_route -start_incremental
+if {$repair_mode eq "func"} {
+  repair_design_all -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+}
+repair_timing -hold -hold_margin $route_hold_margin -skip_buffer_removal
+legalize_changed
+
+# Legalization may carry a new buffer far from the place that repair chose
+# when no site is free near it, so the nets are repaired once more
+if {$repair_mode eq "func"} {
+  estimate_parasitics -placement
+  repair_design_all -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  legalize_changed
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -84,12 +102,12 @@ global_route -end_incremental
 # ----------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $trunk_layers
-set violations_report $build_dir/reports/5_3_route_drc.rpt
+set violations_report $build_dir/reports/${stage_out}_drc.rpt
 detailed_route -output_drc $violations_report \
   -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
   -verbose 1
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set violations [check_antennas -report_file $build_dir/reports/5_3_antenna.rpt]
+  set violations [check_antennas -report_file $build_dir/reports/${stage_out}_antenna.rpt]
   puts "antenna round $round: $violations nets"
   if {$violations == 0} {
     break
@@ -100,4 +118,4 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     -verbose 1
 }
 
-save_stage 5_3_route_repair
+save_stage $stage_out
