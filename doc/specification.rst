@@ -537,6 +537,16 @@ for the head register uses port 1 of ``u_tag`` in the same way.
 The macros have only a typical Liberty view. They are timed with a 10 % derate,
 and every figure that rests on them is an estimate.
 
+The view limits the slew at every address and mask pin to 0.04 ns, which is
+also the largest input slew of its timing tables, so the limit marks the end
+of the characterization and not a limit of the circuit. The fastest driver
+of the kit at ss_100C_1v60, ``clkinv_16``, gives 0.024 ns into the pin's own
+6.89 fF from a 10 ps input, and 0.054 ns to 0.059 ns into 10.7 fF from a
+0.22 ns input (its Liberty tables). Holding the 197 pins to 0.04 ns would
+need such an inverter beside every pin, with a sharp input of its own. The
+pins are therefore held to the design limit of 0.75 ns, and the macros'
+delays at those slews are extrapolated from their tables, as estimates.
+
 Floorplan
 =========
 
