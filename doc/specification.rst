@@ -677,15 +677,101 @@ over their limits, and the port registers lie within 0.177 ns of the mean.
 Power grid
 ==========
 
-The grid uses met1 rails, vertical met4 straps and horizontal met5 straps.
-Each SRAM's ring is joined by met5 straps that cross the macro. The grid is fed
-at the ends of the met5 straps on the west and east edges, where the chip's
-straps continue, and those points are the sources for the IR-drop analysis.
-Signals route on met1 to met4 only.
+The grid uses met1 rails on every cell row, vertical met4 straps and
+horizontal met5 straps. Signals route on met1 to met4 only, and met5 carries
+supply alone. The straps are sized by stage in the flow settings as follows.
+
+=====  ===========  ======  ========  ========  ===================================
+Layer  Direction    Width   Pitch     Offset    Use
+=====  ===========  ======  ========  ========  ===================================
+met1   horizontal   0.48    row       row       rails of ``VPWR`` and ``VGND``
+met4   vertical     1.60    27.14     13.57     core straps, one pair per pitch
+met5   horizontal   1.60    27.20     13.60     straps across the die and the SRAMs
+=====  ===========  ======  ========  ========  ===================================
+
+All figures are in micrometres. The met5 straps run to the west and east die
+edges, where the chip's straps continue. Each strap end carries a 4 um pin,
+and those pins are the feed points of the IR-drop analysis (86 for each
+rail). The grid stage writes the list of feed points, and stops when it
+differs from the committed copy that sign-off reads.
+
+SRAM edges
+----------
+
+Every SRAM keeps its own supply ring (``vccd1`` and ``vssd1`` on met3 and
+met4, inside the macro outline). The met5 straps cross each macro and drop
+onto the met4 sides of its ring, which lie at least 22 um from the nearest
+met4 signal pin of the data macro and 58 um from that of the tag macro. No other
+grid shape reaches the ring.
+
+The core met4 straps stop at the macro halo of 10 um on each side of a
+macro that carries signal pins. The grid stage finds those sides from the
+placed pin shapes of each instance, so that the mirrored rows get the same
+keep-out on the edge that their pins face. Both macros have pins on all four
+sides, and every side gets the halo. No cell row lies inside the halo, so
+no rail needs a strap there. The grid stage reports the distance from each
+SRAM signal pin to the nearest supply wire or via on the pin's layer. On
+the 2830 um by 2340 um core it is 9.68 um or more at every macro (run
+grid_01). Without the keep-out, met4 straps ran up to the met5 straps that
+straddle some macro edges and ended beside the pins there.
+
+Static IR drop
+--------------
 
 The static IR drop must stay at or below 3 % of the supply on each rail, with
 every SRAM taken at 8 mW. The block is one level, so the whole budget is spent
-inside it.
+inside it. Run grid_01 measured the drop in the table below, with the power
+of the workload and the 172 feed points.
+
+=====  =========  ==========
+Rail   Drop (mV)  Drop (%)
+=====  =========  ==========
+VPWR   7.69       0.43
+VGND   7.48       0.42
+=====  =========  ==========
+
+The figures rest on the typical-only SRAM model and a fixed macro power, so
+they are estimates.
+
+SRAM pin antennas
+-----------------
+
+The kit's SRAM LEF views carry no antenna data, so the flow reads run-time
+copies that give each input pin an ``ANTENNAGATEAREA``. The copies are made
+from the macro layouts at the start of the layout flow. For each input pin
+the net under the pin is traced through the macro's metal, vias, local
+interconnect and contacts. The gate area is the poly over diffusion on that
+net, and it agrees with the transistor sizes of the kit's SPICE netlist of
+each macro.
+
+The macro's own wiring from the pin to its gates is not in its LEF, so the
+top-level check cannot add it to the routed wire. For each layer, the
+wiring's side area is divided by the layer's antenna ratio (400 on met1 to
+met4, 75 on li1, and the cut ratios on vias). The largest of these shares is
+subtracted from the gate area, and the remainder is entered. The check then
+passes a net only if wire inside and outside the macro together stay within
+the ratio on every layer. The values by pin class are given in the table
+below.
+
+=========================  ======================  ==============  ==================
+Macro                      Inputs                  Gate (um2)      Entered (um2)
+=========================  ======================  ==============  ==================
+32x512 data macro          ``din0``, ``wmask0``    0.600           0.540
+32x512 data macro          ``addr0``, ``addr1``    0.600           0.314 to 0.540
+32x512 data macro          ``csb0``, ``csb1``,     0.600           0.537 to 0.540
+                           ``web0``
+32x512 data macro          ``clk0``, ``clk1``      0.222           0.097, 0.138
+8x1024 tag macro           data, address, selects  0.600           0.377 to 0.540
+8x1024 tag macro           ``clk0``, ``clk1``      0.222           0.094
+=========================  ======================  ==============  ==================
+
+The clock inputs have the smallest areas, so a few tens of micrometres of
+wire on the pin's own layer exceed the ratio. The sign-off check gave no
+credit for a diode or driver diffusion there on one such net, where the
+check of the layout tool did. The nets into SRAM clock pins are therefore
+routed below the layer of their lowest SRAM clock pin (met1 to met3 for a
+met4 pin, met1 and met2 for a met3 pin), and meet each pin through its via
+stub alone.
 
 Test
 ====

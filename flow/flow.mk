@@ -57,8 +57,9 @@ endef
 
 $(MACRO_LEFS) $(MACRO_LIBS) &: flow/macro_views.py
 	@mkdir -p $(VIEWS_DIR)
-	$(PYTHON) flow/macro_views.py --out $(VIEWS_DIR) \
+	$(PYTHON) flow/macro_views.py --out $(VIEWS_DIR) --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	  --lef $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+	  --gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) \
 	  --lib $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
 
 # ----------------------------------------------------------------------

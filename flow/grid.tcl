@@ -34,15 +34,128 @@ add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # ----------------------------------------------------------------------
-# SRAM grid
+# SRAM grids
 # ----------------------------------------------------------------------
 
-# The met5 straps cross every SRAM and drop onto the met4 sides of its ring
-define_pdn_grid -name sram_grid -macro -voltage_domains CORE \
-  -cells [list $data_sram_master $tag_sram_master] -grid_over_boundary
-add_pdn_connect -grid sram_grid -layers {met4 met5}
+# Sides of a placed macro that carry signal pins, as left, bottom, right
+# and top
+proc pin_sides {inst} {
+  set box [$inst getBBox]
+  set sides {0 0 0 0}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] <= [$box xMin]} {
+      lset sides 0 1
+    }
+    if {[$pin yMin] <= [$box yMin]} {
+      lset sides 1 1
+    }
+    if {[$pin xMax] >= [$box xMax]} {
+      lset sides 2 1
+    }
+    if {[$pin yMax] >= [$box yMax]} {
+      lset sides 3 1
+    }
+  }
+  return $sides
+}
+
+# The core straps stop at the halo on every side that carries pins, so no
+# met4 strap or its via ends in front of a pin. The met5 straps cross each
+# SRAM and reach its ring only on the ring's met4 sides, inside the macro.
+set srams [concat [macro_instances $data_sram_master] [macro_instances $tag_sram_master]]
+foreach inst $srams {
+  set name [$inst getName]
+  set halo {}
+  foreach side [pin_sides $inst] {
+    lappend halo [expr {$side ? $macro_halo : 0.0}]
+  }
+  set grid sram_[string map {. _ / _} $name]
+  define_pdn_grid -name $grid -macro -voltage_domains CORE \
+    -instances "^[string map {. \\.} $name]\$" -grid_over_boundary -halo $halo
+  add_pdn_connect -grid $grid -layers {met4 met5}
+  puts [format "sram grid %-28s %-3s halo left %.1f bottom %.1f right %.1f top %.1f um" \
+    $name [$inst getOrient] {*}$halo]
+}
 
 pdngen -dont_add_pins
+
+# ----------------------------------------------------------------------
+# Pin clearance
+# ----------------------------------------------------------------------
+
+# Nearest supply wire or via on the layer of each SRAM signal pin
+proc box_gap {a b} {
+  set dx [expr {max(0, [lindex $b 0] - [lindex $a 2], [lindex $a 0] - [lindex $b 2])}]
+  set dy [expr {max(0, [lindex $b 1] - [lindex $a 3], [lindex $a 1] - [lindex $b 3])}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+set reach [dbu [expr {2 * $macro_halo}]]
+set near {}
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach inst $srams {
+        set outline [$inst getBBox]
+        if {[lindex $box 2] < [$outline xMin] - $reach || [lindex $box 0] > [$outline xMax] + $reach ||
+            [lindex $box 3] < [$outline yMin] - $reach || [lindex $box 1] > [$outline yMax] + $reach} {
+          continue
+        }
+        foreach layer $layers {
+          dict lappend near [$inst getName] [list $layer $net_name $box]
+        }
+      }
+    }
+  }
+}
+
+foreach inst $srams {
+  set shapes {}
+  if {[dict exists $near [$inst getName]]} {
+    set shapes [dict get $near [$inst getName]]
+  }
+  set best {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    # Each SRAM pin is one rectangle on one layer
+    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    set rect [$iterm getBBox]
+    set pin [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    foreach item $shapes {
+      lassign $item shape_layer net_name box
+      if {$shape_layer ne $layer} {
+        continue
+      }
+      set gap [box_gap $pin $box]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap [[$iterm getMTerm] getName] $net_name $layer]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts [format "pin clearance %-28s no supply shape within %.1f um" [$inst getName] [microns $reach]]
+  } else {
+    lassign $best gap pin net_name layer
+    puts [format "pin clearance %-28s %7.3f um (%s to %s on %s)" [$inst getName] [microns $gap] \
+      $pin $net_name $layer]
+  }
+}
 
 # ----------------------------------------------------------------------
 # Feed pins

@@ -56,7 +56,7 @@ proc join_fence_groups {} {
 
 proc legalize {} {
   join_fence_groups
-  set_placement_padding -masters $::tie_master -left 1 -right 1
+  set_placement_padding -masters $::npc_padding_masters -left 1 -right 1
   detailed_placement
   check_placement
 }

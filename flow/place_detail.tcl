@@ -31,8 +31,9 @@ foreach group [[block] getGroups] {
   }
 }
 
-# A tie cell abutting some cells breaks the kit's npc.2 spacing
-set_placement_padding -masters $tie_master -left 1 -right 1
+# Cells whose npc stops short of a side break the kit's npc.2 spacing
+# beside some neighbours
+set_placement_padding -masters $npc_padding_masters -left 1 -right 1
 
 detailed_placement
 improve_placement

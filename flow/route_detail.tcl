@@ -19,18 +19,21 @@ detailed_route -output_drc $violations_report \
 
 # Long met3 runs from the pins and across the die break the antenna rule
 # after detailed routing, where the estimate of global routing saw none, so
-# diodes go in and the changed nets are routed again
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set violations [check_antennas -report_file $build_dir/reports/5_2_antenna.rpt]
-  puts "antenna round $round: $violations nets"
-  if {$violations == 0} {
-    break
-  }
+# diodes go in and the changed nets are routed again. The rounds stop once
+# the count no longer falls, because a further round then only moves wires.
+set violations [check_antennas -report_file $build_dir/reports/5_2_antenna.rpt]
+puts "antenna round 0: $violations nets"
+for {set round 1} {$round <= $antenna_rounds && $violations > 0} {incr round} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route -output_drc $violations_report \
     -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
     -verbose 1
+  set previous $violations
+  set violations [check_antennas -report_file $build_dir/reports/5_2_antenna.rpt]
+  puts "antenna round $round: $violations nets"
+  if {$violations >= $previous} {
+    break
+  }
 }
-check_antennas -report_file $build_dir/reports/5_2_antenna.rpt
 
 save_stage 5_2_route_detail

@@ -15,6 +15,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $trunk_layers
 
+# The SRAM clock pins have the smallest gate areas of the macros' inputs,
+# and the sign-off's antenna check counted no diffusion on the pin's own
+# layer for one of their nets. Each such net is kept below the layer of its
+# lowest SRAM clock pin, so that only the pin's via stub joins it there.
+foreach inst [concat [macro_instances $data_sram_master] [macro_instances $tag_sram_master]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set level [$layer getRoutingLevel]
+    set name [$net getName]
+    if {![info exists clock_net_level($name)] || $level < $clock_net_level($name)} {
+      set clock_net_level($name) $level
+    }
+  }
+}
+set tech [[ord::get_db] getTech]
+foreach name [lsort [array names clock_net_level]] {
+  set top [[$tech findRoutingLayer [expr {$clock_net_level($name) - 1}]] getName]
+  set_net_routing -layers $signal_layer_min-$top [get_nets $name]
+  puts "sram clock net $name: $signal_layer_min-$top"
+}
+
 # No capacity is held back for detailed routing. Cuts of 0.45 on met1 and
 # 0.35 on met2 tripled the overflow beside the SRAM array.
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_adjustment
@@ -32,7 +57,7 @@ report_tns
 # Antennas
 # ----------------------------------------------------------------------
 
-repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_antennas -report_file $build_dir/reports/5_1_antenna.rpt
 
 # ----------------------------------------------------------------------

@@ -48,7 +48,7 @@ proc legalize_changed {} {
       $inst setPlacementStatus PLACED
     }
   }
-  set_placement_padding -masters $::tie_master -left 1 -right 1
+  set_placement_padding -masters $::npc_padding_masters -left 1 -right 1
   join_fence_groups
   detailed_placement
 }

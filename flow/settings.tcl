@@ -117,6 +117,10 @@ set south_register_names    {u_ring_node.* u_ring_reset.* u_ring_sees_core.* u_r
 set eco_band_height         100.0
 set eco_band_density        20.0
 
+# The npc layer of these masters stops short of a cell side, so a neighbour
+# whose npc reaches the shared side leaves a gap under the 0.27 um of npc.2
+set npc_padding_masters     {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 # ----------------------------------------------------------------------
 # Timing report
 # ----------------------------------------------------------------------
