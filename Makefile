@@ -23,3 +23,6 @@ include tools/tools.mk
 
 # the project's own sign-off scripts
 -include scripts/checks.mk
+
+# ECO revision: SPI-4.2 pins on the north edge
+-include eco/eco.mk

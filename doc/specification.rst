@@ -794,6 +794,139 @@ and the chains are stitched in the flow. Each scan output is gated by
 ``scan_en``, so it is constant 0 in functional mode and needs no timing
 exception there.
 
+ECO revision
+============
+
+The ECO revision moves the SPI-4.2 data, control and status pins to the north
+edge of the die, for the customer's new ball map, and meets the tighter SPI-4.2
+budgets there. It is made by a script on the routed database of the base
+revision. The RTL, the base constraints and the base layout scripts are not
+changed, so the base revision is rebuilt exactly as before and both revisions
+are delivered.
+
+Pins
+----
+
+The 70 pins ``spi_tstat[1:0]``, ``spi_tctl[3:0]`` and ``spi_tdat[63:0]`` stand
+on met2 along the north edge, over the fence of the SPI-4.2 port registers in
+the northeast corner. The script takes the fence from the database, as the
+region of the group that holds the port registers, and spreads the pins evenly
+over its width on whole met2 tracks, clear of the corner by the core margin.
+On the base layouts of runs eco_01 and eco_02 the fence is 300 um wide, and
+the pins stand 9 tracks (4.14 um) apart, over the 2 um minimum of the base
+pins.
+
+The pins are ordered from west to east as follows, with the bits of each bus
+ascending.
+
+==========  ====================  ==========================================
+Position    Pins                  Reason
+==========  ====================  ==========================================
+0 to 1      ``spi_tstat[0:1]``    status group, nearest the status receiver
+                                  and the credit table southwest of the fence
+2 to 5      ``spi_tctl[0:3]``     control bits beside the data that they mark
+6 to 69     ``spi_tdat[0:63]``    data bus over the rest of the fence
+==========  ====================  ==========================================
+
+At the SPI-4.2 PHY the status pins belong to their own clock group, apart from
+the data and control pins, which leave together in every cycle. The order keeps
+each group in one run of pins, and puts the two inputs at the end nearer their
+receiver.
+
+Budgets
+-------
+
+The SPI-4.2 budgets of the ECO revision are listed below. They count from the
+mean arrival of ``core_clk`` at the registers, as in the base revision, and
+every other budget is unchanged.
+
+=======================================  ======  ===========  ===========
+Ports                                    Dir     Base         ECO
+=======================================  ======  ===========  ===========
+``spi_tdat``, ``spi_tctl``               out     5.1 ns       6.7 ns
+``spi_tstat``                            in      5.1 ns       6.4 ns
+=======================================  ======  ===========  ===========
+
+With the 12.8 ns period and 0.4 ns of setup uncertainty, an output path keeps
+5.7 ns inside the block and an input path 6.0 ns, less the 5 % derate. An output
+path is a clock-to-output delay of at most 0.8 ns at ss, a repeater chain and a
+port buffer, over at most 300 um across and 300 um up from the port register
+to its pin. A buffered met2 and met3 route of that length takes well under
+1 ns at ss, so the registers can stay where the base revision placed them. The
+ECO constraints set the two budget values and then read the base constraints,
+which take the values as settings, so that both revisions share one set of
+constraints.
+
+Frozen and allowed changes
+--------------------------
+
+The table below lists what the ECO must keep from the base revision, what it
+may change, and the check that holds it to that.
+
+==================================  ==================================================
+Item                                Check
+==================================  ==================================================
+Clock tree: every buffer,           clock frozen script (master, place, orientation
+inverter, clock gate and copy,      and the loads of each tree net), sign-off frozen
+and the delay pads                  clock tree
+SRAM placement                      disturbance script (macros as in the base)
+Power grid                          disturbance script (supply nets as written),
+                                    sign-off frozen met5 and via4
+Outline                             sign-off frozen outline
+Every pin but the 70 SPI-4.2 pins   sign-off frozen pins and pin order, with the
+                                    SPI-4.2 pins excepted
+At most 1,500 standard cells        disturbance script
+added, moved or resized
+No flop added                       disturbance script (no new sequential cell)
+Function: only sizes and buffers    sign-off frozen logic, equivalence with the
+change                              synthesized netlist and the RTL
+==================================  ==================================================
+
+The disturbance count compares every standard cell of the two layouts by
+name. A cell counts once whether it was added, moved, resized or removed. Fill
+cells are left out, because they are removed and placed again around every
+legalization and carry no logic. Taps and antenna diodes count like any other
+cell, so a diode that the antenna repair adds is part of the 1,500. A
+sequential cell is one whose Liberty view has a flip-flop or latch group, and
+the ECO must add none under any name.
+
+The SPI-4.2 port registers could move, but they stay. Their clock pins and the
+leaf wires of the tree then keep the places of the base revision, so the
+arrival at the port registers, which the base revision holds within 0.4 ns of
+the mean, is not disturbed.
+
+Method
+------
+
+The ECO runs as three layout steps after the base revision's final step, and
+writes its database, DEF, netlist and GDS beside the base ones.
+
+#. The routed base database is read and its fill cells removed. The 70 pins
+   move to their north positions, and the buffer on each pin's net moves to
+   the top row under its pin. Every other cell is locked while the moved cells
+   are legalized. The wires of every net on a moved cell or a moved pin are
+   taken out, and an incremental global route gives them new routes.
+#. Timing and design-rule repair then runs with every cell and net marked
+   dont_touch except the port nets, the port buffers, the cells that drive
+   them and their nets, and without the repair steps that change the clock
+   tree. The design-rule repair keeps 40 % of the slew limit and 20 % of the
+   load limit in hand, because the estimates on global routes read a long
+   port net's slew about a third under the sign-off's extraction. New and
+   resized cells are legalized with all other cells locked again, and their
+   nets are routed globally.
+#. The detailed router routes the nets without wires and keeps the others,
+   and the antenna check and diode repair run for up to five rounds as in the
+   base revision. Fill and the supply connections follow, and the GDS is
+   merged as for the base revision.
+
+The ECO netlist is proved equivalent to the synthesized netlist and to the
+frozen RTL by the sign-off's equivalence checks. The ECO has a sign-off
+configuration of its own, with the same locked limits, its own SPI-4.2 port
+budgets ahead of them, and a frozen table against the base database. The
+clock tree check, the scan flush, the four-state reset check and the floorplan
+check of the base revision all run on the ECO's database or netlist as well,
+the floorplan check with the SPI-4.2 pins on the north edge in the order above.
+
 Changes from the architecture plan
 ==================================
 

@@ -397,16 +397,19 @@ gds: $(FINAL_GDS)
 
 clock-check: $(PNR_DIR)/reports/6_final_clocks.rpt
 
-# The whole build from a clean checkout, then the sign-off command and the
-# project's own checks
+# The whole build of both revisions from a clean checkout, then the
+# sign-off command on each, one at a time, and the project's own checks
 signoff:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR) $(ECO_DIR)
 	$(MAKE) synth
 	$(MAKE) final gds views
+	$(MAKE) eco eco-gds eco-views
 	status=0; \
-	$(MAKE) clock-check || status=1; \
+	$(MAKE) -k clock-check || status=1; \
 	$(MAKE) check-floorplan-routed || status=1; \
 	$(MAKE) views-check-cases || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
-	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; fi; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k eco-checks eco-checks-cases || status=1; \
 	exit $$status
