@@ -641,38 +641,133 @@ rerouted nets fit there.
 Clock tree
 ==========
 
-The ``core_clk`` pin is at the southwest corner, while most of its loads (the
-SRAMs, the egress units and the SPI-4.2 registers) lie east and north, up to
-about 5 mm of route from the pin. At the stock tree builder's buffer spacing a
-tree costs about 0.75 to 1.1 ns/mm at ss, which would exceed the insertion cap.
-The upper levels are therefore built by script. A trunk of inverters about
-1.2 mm apart runs on met3 and met4 with double width and spacing. A west
-branch and a column branch leave near the pin, a grid of six by five taps
-covers the east, and the tree builder is left only leaf clusters of 300 um or
-less below the taps. Each clock gate is copied once for every 300 um cell of
-its registers, so that no gated branch crosses the block. The SRAM clock pins
-join the register tree.
+Structure
+---------
 
-The insertion delay of ``core_clk`` is budgeted per level at ss as follows.
+The ``core_clk`` pin is at the southwest corner, while most of its loads lie
+east and north of the array. About 5,500 of the 5,815 register and SRAM clock
+pins sit in the east region (x 1,740 to 2,840 um, y 1,000 to 2,350 um), which
+holds the egress units, the SPI-4.2 port registers in the northeast corner and
+the register file along the east edge. The farthest sinks are about 5 mm of
+route from the pin. The stock tree builder costs 0.75 to 1.1 ns/mm at ss on
+such a crossing, so the upper levels are built by script and the builder is
+left only the leaf clusters below the taps.
 
-=========  ===========
-Level      Budget
-=========  ===========
-Trunk      2.1 ns
-Branch     0.5 ns
-Leaf       0.45 ns
-Total      3.05 ns
-=========  ===========
+The trunk runs east along the south edge below the array and turns north below
+the east region. Two inverters at the turn share its loads: one feeds the east
+hub and the gate hub of the watermark registers, the other the two gate hubs
+along the east edge. The hub drives six column branches, each of which drives the
+taps of a column of a six by five grid over the east region. The west and
+column branches leave the root through buffers and serve the SRAM clock pins
+on both sides of each column of the array and the few registers beside them.
+
+Each clock gate is copied once for every group of at most 20 of its registers
+within 250 um, with the same enable and test enable, and each copy drives one
+leaf buffer beside it. Gate branches feed about eight copies each, and gate
+hubs feed the branches of one cluster. A gated register therefore passes the
+same number of cells from the pin as a register behind an east tap, and every
+path passes an even number of inverters.
+
+The cells of the tree are listed below by level. The ECO's clock check finds
+them by these names.
+
+.. table:: Cells of the core_clk tree
+
+   ======================  ==================================  =====  =============================
+   Level                   Names                               Cells  Cell
+   ======================  ==================================  =====  =============================
+   Trunk                   ``clock_root``, ``clock_trunk``,    4      ``clkinv_16``
+                           ``clock_trunk_2``,
+                           ``clock_trunk_3``
+   West and column         ``clock_west``, ``clock_west_2``,   5      ``clkbuf_16``, then
+   branches                ``clock_column`` to                        ``clkinv_16``
+                           ``clock_column_3``
+   East branches           ``clock_hub``, ``clock_east_N``     7      ``clkinv_16``
+   Gate hubs               ``clock_gates_H``                   3      ``clkinv_16``
+   Gate branches           ``clock_gates_H_B``                 23     ``clkbuf_16``
+   Taps                    ``clock_tap_*``                     33     ``clkinv_16`` in the east,
+                                                                      else ``clkbuf_16``
+   Gate copies             the 20 gates of ``u_reg_file``,     184    ``sdlclkp_4``
+                           ``clock_gate_G_N``
+   Gate leaves             ``clock_gate_leaf_G_N``             184    ``clkbuf_16``
+   Delay pads              ``clock_pad_*``                     95     ``clkbuf_8``
+   Builder cells           ``clkbuf_*`` below the taps         222    ``clkbuf_4`` to ``clkbuf_16``
+   ======================  ==================================  =====  =============================
+
+Nets that span 600 um or more run on met3 and met4 at twice the width and
+spacing. The ``ing_clk`` and ``ring_clk`` trees are left to the builder.
+
+Insertion budget
+----------------
+
+The insertion delay of ``core_clk`` is budgeted by level at ss_100C_1v60 as
+follows. Each delay is read from the slow Liberty tables of the kit for the
+cell, its input slew and its load. The loads take the floorplan's wire lengths
+at 0.20 fF/um for the wide trunk nets and 0.25 fF/um for the others, which is
+what the kit's maximum extraction rules gave on the routed tree, together with
+the input pins of the cells below.
+
+.. table:: Insertion budget of core_clk at ss_100C_1v60
+
+   ==================  ========================================  ============  ===========
+   Level               Cell and load                             Liberty (ns)  Budget (ns)
+   ==================  ========================================  ============  ===========
+   Port driver         ``clkbuf_8`` of the SDC, 20 um to the     0.10          0.10
+                       root
+   Trunk               root, 1.1 mm and 3 cells                  0.30          1.30
+                       column channel, 1.4 mm and 2 inverters    0.41
+                       turn, 1.85 mm and 2 inverters             0.53
+   Branch, east        hub, 0.9 mm and 6 inverters               0.53          1.10
+                       column, 0.9 mm and 5 inverters            0.50
+   Tap                 ``clkinv_16``, 0.3 mm and 8 leaves        0.30          0.35
+   Leaf                ``clkbuf_16``, 0.2 mm and 30 registers    0.37          0.40
+   Total, east                                                   3.04          3.25
+   Branch, gates       gate hub, 1.0 mm and 8 branches           0.43          1.00
+                       gate branch, 0.4 mm and 11 copies         0.47
+   Gate copy           ``sdlclkp_4`` into its leaf               0.38          0.40
+   Leaf, gated         ``clkbuf_16``, 0.2 mm and 20 registers    0.31          0.35
+   Total, gated                                                  2.93          3.15
+   ==================  ========================================  ============  ===========
+
+The budgets leave about 0.2 ns over the Liberty sums for the wires' own
+resistance and for longer routes than the floorplan's, so that the tree is
+built to 3.3 ns at most against the limit below. The farthest sinks set the
+insertion, so their paths carry no delay pads and no more cells than the
+trunk, two branch levels, a tap or gate copy, and a leaf.
+
+Near sinks reach their taps up to 1 ns earlier. After the builder, every tap
+and gate copy whose registers arrive more than 0.2 ns before the latest group,
+on placement estimates at ss, gets a chain of ``clkbuf_8`` pads (0.2 ns each)
+in front. The skew is then the pad window, half a pad, the spread inside a
+group and the error of the estimates, about 0.6 ns.
+
+Limits and measured figures
+---------------------------
 
 The insertion delay must stay at or below 3.5 ns and the skew at or below
-0.7 ns at every corner, counting the SRAM clock pins. The port registers
-(SPI-4.2, ingress and ring) must arrive within 0.4 ns of their clock's mean
-arrival at every corner, because sign-off holds them to 0.5 ns and the ECO
-freezes the tree. At the first tree that met the targets on placement
-estimates the levels took 1.50 ns (trunk), 0.95 ns (branch and tap) and 0.35
-to 0.50 ns (leaf), so the branch is over its share. On the routed layout of
-run signoff_03 the insertion is 3.844 ns and the skew 0.732 ns at ss, both
-over their limits, and the port registers lie within 0.177 ns of the mean.
+0.7 ns at every corner and mode, counting every register and SRAM clock pin.
+The port registers (SPI-4.2, ingress and ring) must arrive within 0.4 ns of
+their clock's mean arrival, because sign-off holds them to 0.5 ns and the ECO
+freezes the tree. Clock pins must keep a slew of at most 150 ps at tt and the
+design's 0.75 ns everywhere.
+
+The project's clock check measured the routed layout of run cts_03 on the
+kit's extraction rules, without OCV derates, as follows. The shift mode gives
+the same figures as the functional mode.
+
+.. table:: core_clk tree of run cts_03
+
+   ==============  ==============  =========  ===================
+   Corner          Insertion (ns)  Skew (ns)  Port registers (ns)
+   ==============  ==============  =========  ===================
+   ss_100C_1v60    3.147           0.479      +0.037
+   tt_025C_1v80    1.771           0.289      +0.035
+   ff_n40C_1v95    1.202           0.202      +0.027
+   ==============  ==============  =========  ===================
+
+The latest sinks are registers of ``u_burst_sched`` behind an east tap, and the
+earliest are the SRAM clock pins in the column channel. The sign-off's clocks
+check gives a clock pin slew of 123 ps at tt.
 
 Power grid
 ==========

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# cts.tcl : core_clk trunk and taps, tree builder below them
+# cts.tcl : core_clk trunk, branches and taps, tree builder below
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/late_common.tcl
@@ -41,8 +41,11 @@ set array_mid_y [expr {($array_y0 + $array_y1) / 2.0}]
 set spi_x0 [expr {$core_x1 - $spi_fence_size}]
 set spi_y0 [expr {$core_y1 - $spi_fence_size}]
 
-puts [format "landmarks: array %.1f %.1f %.1f %.1f, channel x %.1f, west x %.1f" \
-  $array_x0 $array_y0 $array_x1 $array_y1 $channel_x $west_x]
+set pin_box [[lindex [[[block] findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+
+puts [format "landmarks: array %.1f %.1f %.1f %.1f, channel x %.1f, west x %.1f, pin x %.1f" \
+  $array_x0 $array_y0 $array_x1 $array_y1 $channel_x $west_x $pin_x]
 
 # ----------------------------------------------------------------------
 # Sinks
@@ -82,6 +85,23 @@ proc centroid {points} {
   }
   set count [llength $points]
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Halves a set of points across its longer side until every part holds
+# at most size points and spans at most span um, width plus height
+proc split_points {points size span} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $size && $width + $height <= $span} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_points [lrange $sorted $half end] $size $span]]
 }
 
 # ----------------------------------------------------------------------
@@ -163,20 +183,24 @@ foreach sink $sinks {
 # Trunk and branches
 # ----------------------------------------------------------------------
 
-# Cells from the pin down to the taps, each with its parent. The trunk
-# and the east branches and taps take inverters, which are faster than
-# buffers at ss, in pairs along every path. No cell drives much over
-# 1.2 mm of wire, so that slews stay sharp. The west and column branches
-# leave the root near the pin.
+# Cells from the pin down to the taps, each with its parent. The trunk,
+# the hubs and the east branches and taps are inverters, which are faster
+# than buffers at ss, and every path from the pin to a register passes an
+# even number of them. No cell drives much over 1.9 mm of wire. The west
+# and column branches serve near sinks that get delay pads, and leave the
+# root through buffers, whose input load is a fifth of an inverter's.
 set south_y [expr {($core_y0 + $array_y0) / 2.0}]
 set east_taps [lsort [array names east_cell]]
 set hub [centroid [lmap name $east_taps {concat $name [dict get $taps $name]}]]
 lassign $hub hub_x hub_y
-lassign [dict get $taps spi] spi_tap_x spi_tap_y
 set north_y [expr {($array_mid_y + $array_y1) / 2.0 + ($array_y1 - $array_mid_y) / 4.0}]
 
+# The second cells of the west and column branches stand at the south end
+# of the array, clear of the crowded mouths of the row channels
+set branch_y [expr {$array_y0 + 2.0 * $macro_halo}]
+
 # The trunk runs east along the south edge and then north to the hub,
-# with its second inverter halfway along that way
+# and turns halfway along that way, where two inverters share the hubs
 set east_run [expr {$hub_x - $channel_x}]
 set north_run [expr {$hub_y - $south_y}]
 set half_way [expr {($east_run + $north_run) / 2.0}]
@@ -187,20 +211,20 @@ if {$half_way <= $east_run} {
 }
 
 set branches {}
-lappend branches [list clock_root     $trunk_inverter [expr {$core_x0 + 15.0}] $south_y ""]
-lappend branches [list clock_west     $trunk_inverter $west_x $south_y clock_root]
-lappend branches [list clock_west_2   $trunk_buffer $west_x $array_mid_y clock_west]
-lappend branches [list clock_column   $trunk_inverter $channel_x [expr {$south_y + 10.0}] clock_root]
-lappend branches [list clock_column_2 $trunk_buffer $channel_x $array_mid_y clock_column]
+lappend branches [list clock_root     $trunk_inverter $pin_x [expr {$core_y0 + 5.0}] ""]
+lappend branches [list clock_west     $trunk_buffer $west_x $south_y clock_root]
+lappend branches [list clock_west_2   $trunk_inverter $west_x $branch_y clock_west]
+lappend branches [list clock_column   $trunk_buffer $channel_x [expr {$south_y + 10.0}] clock_root]
+lappend branches [list clock_column_2 $trunk_inverter $channel_x $branch_y clock_column]
 lappend branches [list clock_column_3 $trunk_buffer $channel_x $north_y clock_column_2]
 lappend branches [list clock_trunk    $trunk_inverter $channel_x $south_y clock_root]
 lappend branches [list clock_trunk_2  $trunk_inverter {*}$trunk_middle clock_trunk]
-lappend branches [list clock_hub      $trunk_inverter $hub_x $hub_y clock_trunk_2]
-lappend branches [list clock_spi      $trunk_inverter $hub_x [expr {$hub_y + 10.0}] clock_trunk_2]
-lappend branches [list clock_spi_2    $trunk_buffer [expr {($hub_x + $spi_tap_x) / 2.0}] \
-                                      [expr {($hub_y + $spi_tap_y) / 2.0}] clock_spi]
+lappend branches [list clock_trunk_3  $trunk_inverter [expr {[lindex $trunk_middle 0] + 20.0}] \
+                                      [lindex $trunk_middle 1] clock_trunk]
+lappend branches [list clock_hub      $trunk_inverter $hub_x $hub_y turn]
 
-# One branch for each column of east taps, level with the hub
+# One branch for each column of east taps, level with the hub. The SPI
+# port registers take the tap of the column nearest to them.
 for {set column 0} {$column < $east_tap_columns} {incr column} {
   set members [lsearch -all -inline -glob $east_taps east_*_$column]
   if {[llength $members] == 0} {
@@ -212,25 +236,35 @@ for {set column 0} {$column < $east_tap_columns} {incr column} {
     set parent($name) clock_east_$column
   }
 }
+if {[dict exists $taps spi]} {
+  set spi_tap_x [lindex [dict get $taps spi] 0]
+  set nearest ""
+  foreach column [lsort -integer [array names column_x]] {
+    if {$nearest eq "" || abs($column_x($column) - $spi_tap_x) < abs($column_x($nearest) - $spi_tap_x)} {
+      set nearest $column
+    }
+  }
+  set parent(spi) clock_east_$nearest
+}
 
 set parent(west_south) clock_west_2
 set parent(west_north) clock_west_2
 set parent(column_south) clock_column_2
 set parent(column_north) clock_column_3
 set parent(north) clock_column_3
-set parent(spi) clock_spi_2
 
 # ----------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------
 
 # A gate's registers spread over several hundred microns, where the tree
-# builder went three or four levels deep behind the gate. So each gate is
-# copied into every cell of a grid over its registers, with the same
-# enable and test enable, and each copy stands at the centroid of the
-# registers of its cell, at the size that drives them best. The copies
-# take the clock one level above the taps, from two branches of their own
-# beside the hub, one for each half of the east region.
+# builder went three or four levels deep. So each gate is copied for every
+# group of its registers that the halving leaves, with the same enable and
+# test enable, and each copy stands at the centroid of its group with one
+# leaf buffer beside it. Gate branches (buffers) feed the copies of a part
+# of the region, and gate hubs (inverters) at the turn of the trunk feed
+# the branches of one cluster. A gated register thus passes as many cells
+# as one behind an east tap.
 proc copy_gate {gate name} {
   set copy [odb::dbInst_create [block] [$gate getMaster] $name]
   foreach pin {GATE SCE} {
@@ -242,52 +276,117 @@ proc copy_gate {gate name} {
   return $copy
 }
 
-set gate_split_x $hub_x
 set original_gates $gates
 set gates {}
+set gate_points {}
+set gate_leaves {}
 foreach gate $original_gates {
   $gate swapMaster [$db findMaster $gate_cell]
-  array unset gated_cell
+  set registers {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
-      set x [microns $x]
-      set y [microns $y]
-      lappend gated_cell([expr {int($x / $gated_cell_pitch)}]_[expr {int($y / $gated_cell_pitch)}]) \
-        [list $iterm $x $y]
+      lappend registers [list $iterm [microns $x] [microns $y]]
     }
   }
   set index [lsearch $original_gates $gate]
-  set first 1
-  foreach cell [lsort [array names gated_cell]] {
-    if {$first} {
+  set number 0
+  foreach group [split_points $registers $gate_group_size $gate_group_span] {
+    if {$number == 0} {
       set copy $gate
-      set first 0
     } else {
-      set copy [copy_gate $gate clock_gate_${index}_$cell]
+      set copy [copy_gate $gate clock_gate_${index}_$number]
       set gated_net [[$copy findITerm GCLK] getNet]
-      foreach point $gated_cell($cell) {
+      foreach point $group {
         set iterm [lindex $point 0]
         $iterm disconnect
         $iterm connect $gated_net
       }
     }
-    lassign [centroid $gated_cell($cell)] x y
+    lassign [centroid $group] x y
     $copy setLocation [dbu $x] [dbu $y]
     $copy setPlacementStatus PLACED
-    set half [expr {$x < $gate_split_x ? 0 : 1}]
-    lappend gate_loads(clock_gates_$half) [$copy findITerm CLK]
-    lappend gate_points($half) [list $copy $x $y]
+    lappend gate_points [list $copy $x $y]
+    lappend gate_leaves [list clock_gate_leaf_${index}_$number $x $y [lmap point $group {lindex $point 0}] \
+      [[$copy findITerm GCLK] getNet]]
+    incr number
     lappend gates $copy
-    puts [format "clock gate %-50s %9.3f %9.3f %4d registers, from clock_gates_%d" \
-      [$copy getName] $x $y [llength $gated_cell($cell)] $half]
+    puts [format "clock gate %-50s %9.3f %9.3f %4d registers" [$copy getName] $x $y [llength $group]]
   }
 }
-foreach half [lsort [array names gate_points]] {
-  set gate_x [lindex [centroid $gate_points($half)] 0]
-  lappend branches [list clock_gates_$half $trunk_inverter $gate_x [expr {$hub_y + 20.0 * ($half + 2)}] clock_trunk_2]
+
+# Gate branches
+set gate_branches {}
+set number 0
+foreach group [split_points $gate_points $gate_branch_size $gate_branch_span] {
+  lassign [centroid $group] x y
+  lappend gate_branches [list $number $x $y]
+  set branch_copies($number) $group
+  incr number
 }
 
+# Gate hubs by k-means over the branches, seeded along x
+set sorted [lsort -real -index 1 $gate_branches]
+set seeds {}
+for {set cluster 0} {$cluster < $gate_hub_count} {incr cluster} {
+  lappend seeds [lrange [lindex $sorted [expr {int(($cluster + 0.5) * [llength $sorted] / $gate_hub_count)}]] 1 2]
+}
+for {set round 0} {$round < 10} {incr round} {
+  array unset cluster_branches
+  foreach branch $gate_branches {
+    lassign $branch number x y
+    set best 0
+    set best_distance 1e12
+    for {set cluster 0} {$cluster < [llength $seeds]} {incr cluster} {
+      lassign [lindex $seeds $cluster] seed_x seed_y
+      set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+      if {$distance < $best_distance} {
+        set best $cluster
+        set best_distance $distance
+      }
+    }
+    lappend cluster_branches($best) $branch
+  }
+  for {set cluster 0} {$cluster < [llength $seeds]} {incr cluster} {
+    if {[info exists cluster_branches($cluster)]} {
+      lset seeds $cluster [centroid $cluster_branches($cluster)]
+    }
+  }
+}
+
+set hub_number 0
+foreach cluster [lsort -integer [array names cluster_branches]] {
+  lassign [centroid $cluster_branches($cluster)] x y
+  set hub_name clock_gates_$hub_number
+  lappend branches [list $hub_name $trunk_inverter $x $y turn]
+  set branch_number 0
+  foreach branch $cluster_branches($cluster) {
+    lassign $branch number x y
+    set name ${hub_name}_$branch_number
+    lappend branches [list $name $trunk_buffer $x $y $hub_name]
+    set gate_loads($name) [lmap point $branch_copies($number) {[lindex $point 0] findITerm CLK}]
+    incr branch_number
+  }
+  incr hub_number
+}
+
+# The east hub and the gate hubs take the clock from the two trunk cells
+# at the turn, the western half of them from one and the eastern half
+# from the other
+set turn {}
+foreach branch $branches {
+  if {[lindex $branch 4] eq "turn"} {
+    lappend turn [lrange $branch 0 3]
+  }
+}
+set turn [lsort -real -index 2 $turn]
+set half [expr {([llength $turn] + 1) / 2}]
+foreach entry $turn {
+  set turn_parent([lindex $entry 0]) [expr {[lsearch $turn $entry] < $half ? "clock_trunk_2" : "clock_trunk_3"}]
+}
+set branches [lmap branch $branches {
+  expr {[lindex $branch 4] eq "turn" ? [lreplace $branch 4 4 $turn_parent([lindex $branch 0])] : $branch}
+}]
 
 # ----------------------------------------------------------------------
 # Insertion
@@ -337,6 +436,14 @@ proc input_iterm {inst} {
   }
 }
 
+# Gate leaves
+set gate_leaf_insts {}
+foreach leaf $gate_leaves {
+  lassign $leaf name x y registers gated_net
+  lappend gate_leaf_insts [add_clock_cell $name $gate_leaf_buffer $x $y $registers $gated_net]
+}
+
+# Taps, then the trunk and branches upwards
 set tap_nets {}
 set tap_insts {}
 set pad_insts {}
@@ -345,7 +452,7 @@ dict for {name place} $taps {
     continue
   }
   lassign $place x y
-  set master [expr {[string match east_* $name] ? $trunk_inverter : $tap_buffer}]
+  set master [expr {[string match clock_east_* $parent($name)] ? $trunk_inverter : $tap_buffer}]
   set inst [add_clock_cell clock_tap_$name $master $x $y $loads($name)]
   lappend children($parent($name)) [input_iterm $inst]
   lappend tap_nets clock_tap_${name}_net
@@ -373,6 +480,10 @@ foreach branch [lreverse $branches] {
 
 global_connect
 
+# The builder legalizes every cell that it finds outside its fence's
+# group, so trunk cells in the south fence join the group now
+join_fence_groups
+
 # ----------------------------------------------------------------------
 # Trunk wiring
 # ----------------------------------------------------------------------
@@ -380,24 +491,43 @@ global_connect
 read_timing_views
 read_constraints
 
-# Trunk nets run on met3 and met4 at twice the width and spacing
-create_ndr -name clock_trunk -width {met1:met2 *1 met3:met4 *2} -spacing {met1:met2 *1 met3:met4 *2}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $net
+# Trunk and branch nets that span 600 um or more take met3 and met4 at
+# twice the width and spacing. The short gate branches keep the default
+# rule, so that the wide wires stay out of the dense register file.
+proc net_span {net_name} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[block] findNet $net_name] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
+
+create_ndr -name clock_trunk -width {met1:met2 *1 met3:met4 *2} -spacing {met1:met2 *1 met3:met4 *2}
+set ruled 0
+foreach net $trunk_nets {
+  if {[net_span $net] >= $trunk_rule_span} {
+    assign_ndr -ndr clock_trunk -net $net
+    incr ruled
+  }
+}
+puts "clock trunk rule: $ruled of [llength $trunk_nets] trunk and branch nets"
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $trunk_layers
 
 # ----------------------------------------------------------------------
 # Tree builder
 # ----------------------------------------------------------------------
 
-# Nets behind the gates get a tree only when listed, and go first, so
-# that the taps above them see their delay
+# The builder takes the tap nets only, and leaves every other net as the
+# script built it
 
 set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 
 clock_tree_synthesis \
-  -clk_nets [concat [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}] $tap_nets ing_clk ring_clk] \
+  -clk_nets [concat $tap_nets ing_clk ring_clk] \
   -buf_list $tree_buffers \
   -sink_clustering_max_diameter $cluster_diameter \
   -sink_clustering_size $cluster_size \
@@ -439,8 +569,8 @@ legalize
 # ----------------------------------------------------------------------
 
 # Taps and gates whose registers see the clock early get a chain of pad
-# buffers in front, so that every group arrives near the mean of all
-# registers at ss
+# buffers in front, so that every group arrives within the pad window
+# below the latest group at ss
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 proc group_arrivals {} {
@@ -465,21 +595,20 @@ proc group_arrivals {} {
 }
 
 proc report_groups {groups} {
-  set total 0.0
-  set count 0
+  set latest 0.0
   foreach group $groups {
     lassign $group inst mean sinks
-    set total [expr {$total + $mean * $sinks}]
-    incr count $sinks
+    set latest [expr {max($latest, $mean)}]
     puts [format "clock group %-50s %5d sinks, mean %6.3f ns" [$inst getName] $sinks $mean]
   }
-  return [expr {$total / $count}]
+  return $latest
 }
 
 estimate_parasitics -placement
 set groups [group_arrivals]
-set target [report_groups $groups]
-puts [format "clock groups: mean over all registers %.3f ns" $target]
+set latest [report_groups $groups]
+set target [expr {$latest - $pad_window}]
+puts [format "clock groups: latest %.3f ns, pad target %.3f ns" $latest $target]
 
 set group_index 0
 foreach group $groups {
@@ -502,13 +631,13 @@ foreach group $groups {
 legalize
 
 estimate_parasitics -placement
-set target [report_groups [group_arrivals]]
-puts [format "clock groups after pads: mean over all registers %.3f ns" $target]
+set latest [report_groups [group_arrivals]]
+puts [format "clock groups after pads: latest %.3f ns" $latest]
 
 # Trunk and tap cells stay where the script put them
-foreach inst [concat $trunk_insts $tap_insts $pad_insts] {
+foreach inst [concat $trunk_insts $tap_insts $gate_leaf_insts $pad_insts] {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap inst [concat $tap_insts $pad_insts] {$inst getName}]
+set_dont_touch [lmap inst [concat $tap_insts $gate_leaf_insts $pad_insts] {$inst getName}]
 
 save_stage 4_1_cts

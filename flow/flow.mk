@@ -411,6 +411,7 @@ signoff:
 	$(MAKE) -k clock-check || status=1; \
 	$(MAKE) check-floorplan-routed || status=1; \
 	$(MAKE) views-check-cases || status=1; \
+	$(MAKE) equiv-synth || status=1; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \

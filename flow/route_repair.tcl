@@ -30,12 +30,16 @@ report_state
 # ----------------------------------------------------------------------
 
 # Only new and resized cells may move, so that the routes of the rest
-# stay as they are
+# stay as they are. The global router puts its antenna cells in after the
+# last legalization, without the placement padding, so they may move too.
 set masters [dict create]
+set places [dict create]
 set locked {}
 foreach inst [[block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  dict set places [$inst getName] [$inst getLocation]
+  if {[$inst getPlacementStatus] eq "PLACED" &&
+      ![regexp {^(ANTENNA_|antbuf)} [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -72,12 +76,13 @@ foreach inst $locked {
 }
 check_placement
 
-# The routes of every net at a new or resized cell are taken up
+# The routes of every net at a new, resized or moved cell are taken up
 set changed 0
 set nets {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      [dict get $places $name] eq [$inst getLocation]} {
     continue
   }
   incr changed
@@ -94,7 +99,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "route repair: $changed cells added or resized, [dict size $nets] nets to route again"
+puts "route repair: $changed cells added, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental
 
 # ----------------------------------------------------------------------

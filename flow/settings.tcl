@@ -136,16 +136,30 @@ set trunk_buffer            sky130_fd_sc_hd__clkbuf_16
 set tap_buffer              sky130_fd_sc_hd__clkbuf_16
 set tree_buffers            {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set gate_cell               sky130_fd_sc_hd__sdlclkp_4
+set gate_leaf_buffer        sky130_fd_sc_hd__clkbuf_16
 set trunk_layers            met3-met4
+set trunk_rule_span         600.0
 set cluster_diameter        300.0
 set cluster_size            30
 set tree_max_skew           0.25
 set clock_sink_slew         0.25
 set east_tap_columns        6
 set east_tap_rows           5
-set gated_cell_pitch        300.0
+
+# A gate leaf drives at most 20 registers within 250 um, which keeps its
+# clock pins under the 150 ps slew limit at tt
+set gate_group_size         20
+set gate_group_span         250.0
+set gate_branch_size        14
+set gate_branch_span        500.0
+set gate_hub_count          3
+
 set pad_buffer              sky130_fd_sc_hd__clkbuf_8
 set pad_delay               0.20
+set pad_window              0.20
+
+# The kit's extraction rules by corner for the clock report
+set clock_rc_rules          {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 
 # ----------------------------------------------------------------------
 # Repair behind the tree
