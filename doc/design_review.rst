@@ -11,7 +11,8 @@ architecture plan, with its severity, the fix or the reason for none, and the
 testbench run or project script that covers it. Rows DR-1 to DR-10 come from
 the design review of the plan, and rows DR-11 to DR-15 from a second reading of
 the credit, polling and reset cases. Row DR-16 is an architecture change that
-the testbench found after the RTL was written. Cycles in the failing cases are
+the testbench found after the RTL was written, and rows DR-17 to DR-26 come
+from a review of the ECO plan against the requirements. Cycles in the failing cases are
 core cycles counted from the DIP-2 slot in the status input register, and
 ingress cycles where the case is on the ingress bus.
 
@@ -131,4 +132,70 @@ ingress cycles where the case is on the ingress bus.
 |       | the pins in cycle u brings data from |          | in the input register. The mapper model  |                        |
 |       | cycle u + 4 at the earliest, and the |          | accepts three pending selections.        |                        |
 |       | workload run measured 99.845 %.      |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-17 | The ECO netlist was said to be       | medium   | The chain is proved in two steps: the    | make signoff           |
+|       | proved equal to the frozen RTL, but  |          | sign-off's equivalence of the ECO        | (equiv-synth and the   |
+|       | the RTL comparison proves 7,116 of   |          | netlist with the synthesized netlist,    | ECO sign-off's equiv)  |
+|       | 7,117 registers and rests one on     |          | 7,117 of 7,117 registers, and the        |                        |
+|       | random cycles, and the project's     |          | equivalence job of the synthesized       |                        |
+|       | equivalence job on the routed ECO    |          | netlist with the RTL, which make signoff |                        |
+|       | netlist ends undecided on the 46     |          | now runs.                                |                        |
+|       | clock-gate copies.                   |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-18 | The open list held rows for the base | medium   | Every miss of the ECO sign-off stands in | the ECO sign-off in    |
+|       | revision only, so a miss that the    |          | signoff/pending under its own rows, with | make signoff           |
+|       | ECO inherits would end its sign-off  |          | its figure.                              |                        |
+|       | in FAIL and not OPEN.                |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-19 | The integration notes, the README    | medium   | The integration notes give the ECO pin   | run eco_01_north_pins  |
+|       | and the run table said that the ECO  |          | map from the ECO layout, and the README  | and the release run    |
+|       | was not built, and the notes left    |          | and the run table name the ECO runs.     |                        |
+|       | its pin table empty.                 |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-20 | The interface and the integration    | low      | The documents define the reference as    | sign-off clocks, own   |
+|       | notes count the port budgets from    |          | the constraints do and give the port     | clock-tree check       |
+|       | the mean arrival at the port         |          | registers' offset, which the clock check |                        |
+|       | registers, while the constraints     |          | holds within 0.4 ns.                     |                        |
+|       | take the mean over all core_clk      |          |                                          |                        |
+|       | registers. At ss the port registers' |          |                                          |                        |
+|       | mean lies 0.211 ns earlier (3.266    |          |                                          |                        |
+|       | against 3.477 ns).                   |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-21 | The pin order says each control bit  | low      | The reasons are corrected and the order  | floorplan check with   |
+|       | stands beside the data that it       |          | stays. Input setup is +4.107 ns at the   | north pins, eco-report |
+|       | marks, but spi_tctl[3] stands 203 to |          | 6.4 ns budget.                           |                        |
+|       | 265 um from word 0, and the status   |          |                                          |                        |
+|       | pins at the west end lie 545.6 um    |          |                                          |                        |
+|       | from their registers in the east of  |          |                                          |                        |
+|       | the fence.                           |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-22 | The input room was given as 6.0 ns   | low      | Both rooms are derived again in the      | eco-report, sign-off   |
+|       | less the derate, but at ss it is     |          | specification. The input path takes      | slack                  |
+|       | 4.913 ns once the register offset    |          | 0.805 ns.                                |                        |
+|       | (0.285 ns), the clock path derate    |          |                                          |                        |
+|       | (0.34 ns) and the setup time count.  |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-23 | The routes were said to stay within  | low      | The specification gives the measured     | run eco_01_north_pins  |
+|       | 300 um across and 300 um up and      |          | lengths. The router left no violation,   |                        |
+|       | inside the 100 um band, but they are |          | and output setup is +3.411 ns.           |                        |
+|       | 301.5 to 553.9 um long, 62 of 70     |          |                                          |                        |
+|       | rise more than 300 um, and at least  |          |                                          |                        |
+|       | 177 um of each runs below the band.  |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-24 | The cap counts standard cells, but   | low      | Fill stays out of the count, because it  | eco-checks             |
+|       | the disturbance check leaves fill    |          | carries no logic and is removed and      |                        |
+|       | out. On eco_03, 422 fill cells       |          | placed again around every legalization.  |                        |
+|       | differ (534 cells with fill, 112     |          | The check reports it apart.              |                        |
+|       | without).                            |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-25 | The router moved the wires of 9 base | low      | The clock-frozen check compares the      | eco-checks,            |
+|       | nets that touch no changed cell, and |          | wiring of every tree net, and a bad case | eco-checks-cases       |
+|       | the clock-frozen check compared no   |          | with one tree wire moved fails it.       |                        |
+|       | wires, so a rerouted tree net would  |          |                                          |                        |
+|       | pass unseen.                         |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-26 | Only the disturbance check holds the | low      | A bad case with one SRAM moved by a site | eco-checks-cases       |
+|       | SRAM placement, and its test base    |          | fails the disturbance check.             |                        |
+|       | had no macro, so that comparison was |          |                                          |                        |
+|       | never seen to fail.                  |          |                                          |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+

@@ -635,8 +635,8 @@ The ECO revision moves the SPI-4.2 data, control and status pins to the north
 edge, bits ascending from west to east, and leaves every other pin, the clock
 tree, the SRAM placement, the power grid and the outline unchanged. A band of
 about 100 um along the north edge, east of the array, is kept at low placement
-density in the base revision, so that the north pins, their buffers and the
-rerouted nets fit there.
+density in the base revision, so that the port buffers of the north pins
+fit there, and the top 100 um of each rerouted net runs through it.
 
 Clock tree
 ==========
@@ -911,22 +911,47 @@ On the base layouts of runs eco_01 and eco_02 the fence is 300 um wide, and
 the pins stand 9 tracks (4.14 um) apart, over the 2 um minimum of the base
 pins.
 
-The pins are ordered from west to east as follows, with the bits of each bus
-ascending.
+The pins are ordered from west to east as follows. The positions are those of
+the eco_03 layout.
 
-==========  ====================  ==========================================
-Position    Pins                  Reason
-==========  ====================  ==========================================
-0 to 1      ``spi_tstat[0:1]``    status group, nearest the status receiver
-                                  and the credit table southwest of the fence
-2 to 5      ``spi_tctl[0:3]``     control bits beside the data that they mark
-6 to 69     ``spi_tdat[0:63]``    data bus over the rest of the fence
-==========  ====================  ==========================================
+==========  ====================  ======================
+Position    Pins                  x (um)
+==========  ====================  ======================
+0 to 1      ``spi_tstat[0:1]``    2547.71 to 2551.85
+2 to 5      ``spi_tctl[0:3]``     2555.99 to 2568.41
+6 to 69     ``spi_tdat[0:63]``    2572.55 to 2833.37
+==========  ====================  ======================
 
-At the SPI-4.2 PHY the status pins belong to their own clock group, apart from
-the data and control pins, which leave together in every cycle. The order keeps
-each group in one run of pins, and puts the two inputs at the end nearer their
-receiver.
+The bits of each bus ascend from west to east, as the top level asks, and each
+group stands in one run of pins. At the SPI-4.2 PHY the status pins belong to a
+clock group of their own, so they stand at one end of the row, apart from the
+data and control pins, which leave together in every cycle. Beyond these two
+rules the order is free for the block, and it does not follow the port
+registers. Those stay at the south edge of their fence (y 2053.6 to 2072.6 um),
+where the east pins of the base revision drew them, in no bit order from west
+to east. The order is kept because the pin script and the floorplan check use
+it, and no timing or routing result asks for another.
+
+The order has two costs. The control bits stand between the status pins and
+the data bus, not beside the words that they mark, at the distances below
+(eco_03).
+
+===============  =====================================  ================
+Control bit      Word that it marks                     Distance
+===============  =====================================  ================
+``spi_tctl[3]``  word 0, ``spi_tdat[63:48]``            203 to 265 um
+``spi_tctl[2]``  word 1, ``spi_tdat[47:32]``            141 to 203 um
+``spi_tctl[1]``  word 2, ``spi_tdat[31:16]``            79 to 141 um
+``spi_tctl[0]``  word 3, ``spi_tdat[15:0]``             17 to 79 um
+===============  =====================================  ================
+
+The status input registers sit in the east of the fence (``tstat_q[0]`` at
+x 2783.46 um), so ``spi_tstat[0]`` is 545.6 um from its register (235.8 um
+across and 309.8 um up), where the east end of the row would give about
+360 um. The moved paths keep +3.411 ns (outputs) and +4.107 ns (inputs) of
+setup slack at ss on eco_02, so neither cost calls for another order. An order
+with each control bit beside its word would also keep every bus ascending,
+should a later revision need it.
 
 Budgets
 -------
@@ -942,15 +967,49 @@ Ports                                    Dir     Base         ECO
 ``spi_tstat``                            in      5.1 ns       6.4 ns
 =======================================  ======  ===========  ===========
 
-With the 12.8 ns period and 0.4 ns of setup uncertainty, an output path keeps
-5.7 ns inside the block and an input path 6.0 ns, less the 5 % derate. An output
-path is a clock-to-output delay of at most 0.8 ns at ss, a repeater chain and a
-port buffer, over at most 300 um across and 300 um up from the port register
-to its pin. A buffered met2 and met3 route of that length takes well under
-1 ns at ss, so the registers can stay where the base revision placed them. The
-ECO constraints set the two budget values and then read the base constraints,
-which take the values as settings, so that both revisions share one set of
-constraints.
+The period less the 0.4 ns of setup uncertainty and less the budget leaves
+5.7 ns for an output path and 6.0 ns for an input path, but the clock arrivals
+at the two ends of a path move these figures. The constraints take one
+register clock pin as the mean arrival, which on eco_02 is
+``u_reg_file.g_channel_group[0].g_entry[13].g_built.mb2_q[3]`` at 3.543 ns
+before derating at ss. The port registers receive the clock about 0.29 ns
+earlier, which gives time to an output path and takes it from an input path.
+The 5 % derate makes the later of the two clock paths longer and the earlier
+one shorter, which costs 0.340 ns in either direction, and the output path
+gets back the 0.135 ns of reconvergence pessimism on the common part of the
+tree. An input path also pays the setup time of its register. The table below
+derives both rooms at ss from the worst path of each direction on eco_02.
+
+=======================================  ==================  ==================
+Term (ns)                                ``spi_tdat[32]``    ``spi_tstat[1]``
+=======================================  ==================  ==================
+Period less setup uncertainty            12.400              12.400
+Budget                                   -6.700              -6.400
+Port register against the reference      +0.288              -0.285
+Derate on the two clock paths            -0.340              -0.340
+Reconvergence pessimism removed          +0.135              0.000
+Setup time of the port register                              -0.462
+Room inside the block                    5.783               4.913
+=======================================  ==================  ==================
+
+The output path takes 2.371 ns from the register's clock pin to the port, of
+which 0.759 ns is clock to output, and leaves +3.411 ns of slack. The input
+path takes 0.805 ns and leaves +4.107 ns.
+
+The port registers stay where the base revision placed them. On eco_03 a
+register is 301.5 to 553.9 um from its pin, counted across and up (mean
+393.2 um), against 47.9 to 429.7 um (mean 235.0 um) in the base. The rise
+alone is 290.8 to 309.8 um, and 62 of the 70 registers rise more than 300 um.
+The band of low placement density under the north edge spans y 2252.8 to
+2352.8 um and holds the port buffers and the top 100 um of each rise. The rows
+of the registers end at y 2075.4 um, so at least 177 um of every rise runs south
+of the band, through the fence at the density of the base revision. The router
+added no violation there on eco_02 or eco_03, and the slack above covers the
+longer routes, so the registers were not moved.
+
+The ECO constraints set the two budget values and then read the base
+constraints, which take the values as settings, so that both revisions share
+one set of constraints.
 
 Frozen and allowed changes
 --------------------------
@@ -961,9 +1020,9 @@ may change, and the check that holds it to that.
 ==================================  ==================================================
 Item                                Check
 ==================================  ==================================================
-Clock tree: every buffer,           clock frozen script (master, place, orientation
-inverter, clock gate and copy,      and the loads of each tree net), sign-off frozen
-and the delay pads                  clock tree
+Clock tree: every buffer,           clock frozen script (master, place, orientation,
+inverter, clock gate and copy,      and the loads and wires of each tree net),
+and the delay pads                  sign-off frozen clock tree
 SRAM placement                      disturbance script (macros as in the base)
 Power grid                          disturbance script (supply nets as written),
                                     sign-off frozen met5 and via4
@@ -979,8 +1038,12 @@ change                              synthesized netlist and the RTL
 
 The disturbance count compares every standard cell of the two layouts by
 name. A cell counts once whether it was added, moved, resized or removed. Fill
-cells are left out, because they are removed and placed again around every
-legalization and carry no logic. Taps and antenna diodes count like any other
+cells are left out of the count, because they carry no logic and are removed
+and placed again around every legalization, so every ECO changes many of them.
+The script reports the fill cells that differ as a figure of its own beside the
+count. On eco_03 the count is 112, and 422 fill cells differ (225 added, 143
+removed and 54 of another width at the same place), so even with fill the
+figure of 534 is under the limit. Taps and antenna diodes count like any other
 cell, so a diode that the antenna repair adds is part of the 1,500. A
 sequential cell is one whose Liberty view has a flip-flop or latch group, and
 the ECO must add none under any name.
@@ -988,7 +1051,9 @@ the ECO must add none under any name.
 The SPI-4.2 port registers could move, but they stay. Their clock pins and the
 leaf wires of the tree then keep the places of the base revision, so the
 arrival at the port registers, which the base revision holds within 0.4 ns of
-the mean, is not disturbed.
+the mean, is not disturbed. The clock frozen script compares every segment, via
+and patch of each tree net with the base, so a clock net that the router
+reroutes fails the check.
 
 Method
 ------
@@ -1009,10 +1074,14 @@ writes its database, DEF, netlist and GDS beside the base ones.
    port net's slew about a third under the sign-off's extraction. New and
    resized cells are legalized with all other cells locked again, and their
    nets are routed globally.
-#. The detailed router routes the nets without wires and keeps the others,
-   and the antenna check and diode repair run for up to five rounds as in the
-   base revision. Fill and the supply connections follow, and the GDS is
-   merged as for the base revision.
+#. The detailed router routes the nets without wires, and the antenna check
+   and diode repair run for up to five rounds as in the base revision. The
+   router keeps the other wires where it can, but it may reroute a neighbour
+   net to clear a track. On eco_03 it rerouted 9 base nets that touch no
+   changed cell and no SPI-4.2 pin (``_08840_``, for example, whose met2
+   moved from x 2727.57 to 2726.19 um), and none of the 649 clock tree nets.
+   Fill and the supply connections follow, and the GDS is merged as for the
+   base revision.
 
 The ECO netlist is proved equivalent to the synthesized netlist and to the
 frozen RTL by the sign-off's equivalence checks. The ECO has a sign-off

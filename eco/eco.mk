@@ -169,7 +169,14 @@ eco-checks-cases: scripts/check_clock_frozen.py scripts/check_disturbance.py scr
 	$(PYTHON) scripts/check_clock_frozen.py $(ECO_CASE_ARGS) --eco $(ECO_CASE_GOOD) > /dev/null
 	$(PYTHON) scripts/check_disturbance.py $(ECO_CASE_ARGS) --eco $(ECO_CASE_GOOD) \
 	  --liberty $(LAYOUT_LIB) --max-changed $(ECO_CASE_MAX_CHANGED) > /dev/null
+	@echo "$(ECO_CASE_GOOD) passes the clock frozen and disturbance checks"
 	$(call eco_case,clock frozen,$(PYTHON) scripts/check_clock_frozen.py $(ECO_CASE_ARGS),tests/cases/eco_clock_bad_*.def)
+	@# The floorplan case is placed but not routed, so as a base it has no clock wires to compare
+	@if ! $(PYTHON) scripts/check_clock_frozen.py --base tests/cases/eco_floorplan_good.def \
+	     --eco tests/cases/eco_floorplan_good.def --settings tests/cases/eco_settings.tcl --lef $(CHECK_LEFS) \
+	     > $(ECO_CHECKS_DIR)/case.out 2>&1 && grep -q "^FAIL .*holds no wires on the clock tree" $(ECO_CHECKS_DIR)/case.out; then \
+	  echo "tests/cases/eco_floorplan_good.def as the base fails the clock frozen check on its missing wires, as it must"; \
+	else cat $(ECO_CHECKS_DIR)/case.out; echo "an unrouted base does not fail the clock frozen check"; exit 1; fi
 	$(call eco_case,disturbance,$(PYTHON) scripts/check_disturbance.py $(ECO_CASE_ARGS) \
 	  --liberty $(LAYOUT_LIB) --max-changed $(ECO_CASE_MAX_CHANGED),tests/cases/eco_disturbance_bad_*.def)
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/eco_floorplan_good.def \
@@ -189,4 +196,4 @@ eco-checks-cases: scripts/check_clock_frozen.py scripts/check_disturbance.py scr
 # The sign-off's equivalence checks prove the ECO netlist against the
 # synthesized netlist and the frozen RTL
 eco-signoff: $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D base=$(ECO_BASE_DIR)
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D base=$(ECO_BASE_DIR) $(SIGNOFF_FLAGS)

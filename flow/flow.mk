@@ -401,7 +401,10 @@ gds: $(FINAL_GDS)
 clock-check: $(PNR_DIR)/reports/6_final_clocks.rpt
 
 # The whole build of both revisions from a clean checkout, then the
-# sign-off command on each, one at a time, and the project's own checks
+# sign-off command on each, one at a time, and the project's own checks.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR) $(ECO_DIR)
 	$(MAKE) synth
@@ -412,7 +415,7 @@ signoff:
 	$(MAKE) check-floorplan-routed || status=1; \
 	$(MAKE) views-check-cases || status=1; \
 	$(MAKE) equiv-synth || status=1; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) -k eco-checks eco-checks-cases || status=1; \

@@ -37,33 +37,52 @@ route_02 fence, 0.65    routed    n/a           n/a           n/a    n/a      0 
 route_02 density 0.50   routed    +1.586        +2.278        0.000  +0.087   0     6       0.486     44.18%
 signoff_02 repairs      routed    +1.276        n/a           0.000  +0.097   0     6       n/a       n/a
 signoff_03 clean build  routed    +1.311        n/a           0.000  +0.083   0     12      0.491     44.25%
+place_06 free reg file  placed    +0.983        +3.066        0.000  n/a      n/a   n/a     0.472     45.52%
+place_06 reg file fence placed    +0.587        +3.254        0.000  n/a      n/a   n/a     0.502     45.98%
+route_03 fence 800 um   stopped   n/a           n/a           n/a    n/a      643   597     n/a       n/a
+route_03 fence 1000 um  routed    +0.857        n/a           0.000  +0.088   0     0       0.502     45.97%
+route_03 density 0.40   routed    n/a           n/a           n/a    n/a      238   0       n/a       n/a
+route_03 density 0.35   routed    +2.006        n/a           0.000  +0.078   0     0       0.542     46.90%
+route_03 mouth blockage global    n/a           n/a           n/a    n/a      886   n/a     n/a       n/a
+route_04 repair rounds  routed    +0.893        n/a           0.000  +0.092   0     0       0.502     46.20%
+grid_01 SRAM edges      routed    +1.089        n/a           0.000  +0.088   0     0       n/a       45.81%
+cts_03 tree by level    routed    +1.245        n/a           0.000  +0.103   0     0       n/a       n/a
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
-last round of global routing.
+last round of global routing. The route_04 row gives the figures of a
+partial sign-off run (setup at ss and hold over every corner) in place of
+the layout's own. Runs that were stopped or judged at global routing give
+the overflow before the router's last passes.
 
 2. Records
 ----------
 
 The records below give the cause and the fix of each decision.
 
-=============================== ===============================================
-Record                          Decision
-=============================== ===============================================
-place_01_trial_outline.rst      Core grown from 2.80 x 2.32 mm to 2.88 x 2.385 mm
-place_02_density.rst            Placement density 0.65 in place of 0.55
-place_03_ingress_fence.rst      Ingress registers fenced in the west region
-place_04_ci_checks.rst          Placed-design checks seen failing on bad inputs
-place_05_legalization.rst       Fence groups, second repair, south fence
-cts_01_trunk.rst                Inverter trunk, gates moved, delay pads
-route_01_ingress_fence.rst      Ingress fence takes its input logic
-route_02_density.rst            Density 0.50, antenna repair after routing
-cts_02_gate_copies.rst          Clock gates copied by 300 um cell
-signoff_01_first_run.rst        Clock net and pad names
-signoff_02_whole_run.rst        Whole run, then repairs for slew and clocks
-signoff_03_committed_flow.rst   Whole run from a clean checkout
-equiv_01_channels50.rst         x of the RTL taken as any value
-=============================== ===============================================
+================================== ===============================================
+Record                             Decision
+================================== ===============================================
+place_01_trial_outline.rst         Core grown from 2.80 x 2.32 mm to 2.88 x 2.385 mm
+place_02_density.rst               Placement density 0.65 in place of 0.55
+place_03_ingress_fence.rst         Ingress registers fenced in the west region
+place_04_ci_checks.rst             Placed-design checks seen failing on bad inputs
+place_05_legalization.rst          Fence groups, second repair, south fence
+cts_01_trunk.rst                   Inverter trunk, gates moved, delay pads
+route_01_ingress_fence.rst         Ingress fence takes its input logic
+route_02_density.rst               Density 0.50, antenna repair after routing
+cts_02_gate_copies.rst             Clock gates copied by 300 um cell
+signoff_01_first_run.rst           Clock net and pad names
+signoff_02_whole_run.rst           Whole run, then repairs for slew and clocks
+signoff_03_committed_flow.rst      Whole run from a clean checkout
+equiv_01_channels50.rst            x of the RTL taken as any value
+place_06_register_file.rst         Register file left beside its readers
+route_03_write_channel_mouth.rst   Ingress fence 1000 um high
+route_04_repair_on_extraction.rst  Scan ports by chain clock, test ports, repair rounds
+grid_01_sram_edges.rst             Straps stopped at SRAM halos, and2_0 padded
+cts_03_tree_levels.rst             Tree rebuilt by level to the budget
+eco_01_north_pins.rst              ECO revision on the routed base
+================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
 placement, route_02_final_layout.png the routed layout of route_02, and

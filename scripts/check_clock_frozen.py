@@ -42,6 +42,7 @@ class Design:
         self.units = 1000
         self.components = {}
         self.nets = {}
+        self.wiring = {}
         self.pin_net = {}
         self.supply_digest = None
 
@@ -95,6 +96,7 @@ def read_def(path, with_nets=True):
                         connections.append((unescape(item[i + 1]), unescape(item[i + 2])))
                         i += 4
                     design.nets[name] = connections
+                    design.wiring[name] = " ".join(item[i:-1])
                     for connection in connections:
                         design.pin_net[connection] = name
     if not design.components:
@@ -161,6 +163,116 @@ def clock_tree(design, macros, port):
     return tree
 
 
+# ----------------------------------------------------------------------
+# Wires of a net
+# ----------------------------------------------------------------------
+
+ROUTING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+
+
+def wire_shapes(text):
+    """Segments, vias and patches of a net's regular wiring, each in absolute coordinates."""
+    shapes = []
+    words = text.split()
+    layer = None
+    previous = None
+    i = 0
+    while i < len(words):
+        word = words[i]
+        if word in ("+", "NEW") and i + 1 < len(words) and (word == "NEW" or words[i + 1] in ROUTING):
+            i += 1 if word == "NEW" else 2
+            layer = words[i]
+            previous = None
+            i += 1
+            while i < len(words) and words[i] in ("TAPER", "TAPERRULE", "STYLE"):
+                i += 1 if words[i] == "TAPER" else 2
+            continue
+        if word == "+":
+            layer = None
+            if i + 2 < len(words) and words[i + 1] == "NONDEFAULTRULE":
+                shapes.append(("rule", words[i + 2]))
+            i += 1
+            continue
+        if layer is None:
+            i += 1
+            continue
+        if word == "MASK":
+            i += 2
+            continue
+        if word == "RECT":
+            box = [int(value) for value in words[i + 2:i + 6]]
+            shapes.append(("patch", layer, previous[0] + box[0], previous[1] + box[1],
+                           previous[0] + box[2], previous[1] + box[3]))
+            i += 7
+            continue
+        if word == "VIRTUAL":
+            previous = (int(words[i + 2]), int(words[i + 3]), None)
+            i += 5
+            continue
+        if word == "(":
+            end = words.index(")", i)
+            x = previous[0] if words[i + 1] == "*" else int(words[i + 1])
+            y = previous[1] if words[i + 2] == "*" else int(words[i + 2])
+            extension = words[i + 3] if end > i + 3 else None
+            point = (x, y, extension)
+            if previous is not None and (x, y) != previous[:2]:
+                shapes.append(("wire", layer) + tuple(sorted([previous, point], key=lambda p: p[:2])))
+            elif previous is None and (end + 1 == len(words) or words[end + 1] in ("NEW", "+")):
+                shapes.append(("point", layer, point))
+            previous = point
+            i = end + 1
+            continue
+        shapes.append(("via", layer, word, previous[0], previous[1]))
+        i += 2 if i + 1 < len(words) and words[i + 1] in ORIENTS else 1
+    return shapes
+
+
+def shape_box(shape):
+    if shape[0] == "wire":
+        return (shape[2][0], shape[2][1], shape[3][0], shape[3][1])
+    if shape[0] == "patch":
+        return shape[2:6]
+    if shape[0] == "via":
+        return (shape[3], shape[4], shape[3], shape[4])
+    return (shape[2][0], shape[2][1], shape[2][0], shape[2][1])
+
+
+def wires_by_layer(design, net):
+    """Shapes of a net grouped by layer, each via under the layer that its path names."""
+    layers = {}
+    for shape in wire_shapes(design.wiring.get(net, "")):
+        layer = "rule" if shape[0] == "rule" else shape[1]
+        layers.setdefault(layer, set()).add(shape)
+    return layers
+
+
+def layer_summary(design, layer, shapes):
+    if not shapes:
+        return "none"
+    if layer == "rule":
+        return " ".join(sorted(shape[1] for shape in shapes))
+    boxes = [shape_box(shape) for shape in shapes]
+    low_x = min(box[0] for box in boxes) / design.units
+    low_y = min(box[1] for box in boxes) / design.units
+    high_x = max(box[2] for box in boxes) / design.units
+    high_y = max(box[3] for box in boxes) / design.units
+    count = f"{len(shapes)} shape" if len(shapes) == 1 else f"{len(shapes)} shapes"
+    return f"{count} in ({low_x:.3f}, {low_y:.3f}) ({high_x:.3f}, {high_y:.3f})"
+
+
+def compare_wires(base, eco, net):
+    """Layers on which a tree net's wires differ, with their shape count and extent."""
+    before = wires_by_layer(base, net)
+    after = wires_by_layer(eco, net)
+    changes = []
+    for layer in sorted(set(before) | set(after)):
+        if before.get(layer, set()) != after.get(layer, set()):
+            changes.append(f"{layer} {layer_summary(eco, layer, after.get(layer, set()))}, "
+                           f"was {layer_summary(base, layer, before.get(layer, set()))}")
+    return changes
+
+
 def location(design, component):
     return f"({component.x / design.units:.3f}, {component.y / design.units:.3f}) {component.orient}"
 
@@ -187,6 +299,10 @@ def compare(base, eco, base_tree, eco_tree, port):
             new = sorted(set(after) - set(before))
             problems.append(f"{port}: net {net} lost {len(gone)} loads and gained {len(new)} "
                             f"({', '.join((gone + new)[:3])})")
+    for net in sorted(set(base_tree.loads) & set(eco_tree.loads)):
+        changes = compare_wires(base, eco, net)
+        if changes:
+            problems.append(f"{port}: net {net} wires differ from the base: {'; '.join(changes)}")
     return problems
 
 
@@ -211,7 +327,8 @@ def main():
         macros = read_lefs(args.lef)
         base = read_def(args.base)
         eco = read_def(args.eco)
-        lines.append(f"{'clock':<10} {'cells':>6} {'repeaters':>9} {'gates':>6} {'sinks':>7}  verdict")
+        lines.append(f"{'clock':<10} {'cells':>6} {'repeaters':>9} {'gates':>6} {'sinks':>7} "
+                     f"{'nets':>6} {'wired':>6}  verdict")
         for port in ports:
             base_tree = clock_tree(base, macros, port)
             eco_tree = clock_tree(eco, macros, port)
@@ -219,10 +336,15 @@ def main():
                 problems.append(f"{port}: the base has no clock tree")
             found = compare(base, eco, base_tree, eco_tree, port)
             gates = sum(1 for cell in base_tree.cells.values() if tree_kind(cell.master) == "gate")
+            wired = sum(1 for net in base_tree.loads if wire_shapes(base.wiring.get(net, "")))
             lines.append(f"{port:<10} {len(base_tree.cells):>6} {len(base_tree.cells) - gates:>9} "
-                         f"{gates:>6} {base_tree.sinks:>7}  {'unchanged' if not found else 'FAIL'}")
+                         f"{gates:>6} {base_tree.sinks:>7} {len(base_tree.loads):>6} {wired:>6}  "
+                         f"{'unchanged' if not found else 'FAIL'}")
             problems.extend(found)
-    except (OSError, KeyError, ValueError, IndexError) as error:
+            # An unrouted base would let every wire compare equal
+            if not wired:
+                problems.append(f"{port}: the base DEF holds no wires on the clock tree")
+    except (OSError, KeyError, ValueError, IndexError, TypeError) as error:
         problems.append(f"could not run: {type(error).__name__} {error}")
 
     verdict = "PASS" if not problems else "FAIL"

@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-from check_clock_frozen import read_def
+from check_clock_frozen import location, read_def
 from check_floorplan import read_lefs, read_settings
 
 NAMED = 10
@@ -51,15 +51,20 @@ class Count:
 
 
 def standard_cells(design, macros, fill):
+    """The standard cells of a layout, and its fill cells apart."""
     cells = {}
+    fillers = {}
     for name, component in design.components.items():
         macro = macros.get(component.master)
         if macro is None:
             raise ValueError(f"{design.path}: no LEF for {component.master}")
-        if macro.kind == "BLOCK" or component.master in fill:
+        if macro.kind == "BLOCK":
             continue
-        cells[name] = component
-    return cells
+        if component.master in fill:
+            fillers[name] = component
+        else:
+            cells[name] = component
+    return cells, fillers
 
 
 def macros_of(design, macros):
@@ -106,10 +111,12 @@ def main():
         sequential = sequential_cells(args.liberty)
         base = read_def(args.base, with_nets=False)
         eco = read_def(args.eco, with_nets=False)
-        base_cells = standard_cells(base, macros, fill)
-        eco_cells = standard_cells(eco, macros, fill)
+        base_cells, base_fill = standard_cells(base, macros, fill)
+        eco_cells, eco_fill = standard_cells(eco, macros, fill)
         count = count_changes(base_cells, eco_cells)
         changed = count.changed()
+        fill_count = count_changes(base_fill, eco_fill)
+        fill_changed = fill_count.changed()
 
         lines.append(f"{'base standard cells':<24} {len(base_cells):>8}")
         lines.append(f"{'ECO standard cells':<24} {len(eco_cells):>8}")
@@ -117,6 +124,13 @@ def main():
                              ("moved", count.moved), ("resized", count.resized)):
             lines.append(f"{label:<24} {len(names):>8}  {' '.join(sorted(names)[:NAMED])}")
         lines.append(f"{'changed, counted once':<24} {len(changed):>8}  limit {args.max_changed}")
+
+        # Fill is left out of the limit, because legalization removes and
+        # places it again, but its changes are reported beside the count
+        lines.append(f"{'fill, not counted':<24} {len(fill_changed):>8}  "
+                     f"added {len(fill_count.added)}, removed {len(fill_count.removed)}, "
+                     f"moved {len(fill_count.moved)}, resized {len(fill_count.resized)}")
+        lines.append(f"{'changed with fill':<24} {len(changed) + len(fill_changed):>8}")
         if len(changed) > args.max_changed:
             problems.append(f"{len(changed)} standard cells changed, over {args.max_changed}")
 
@@ -134,11 +148,17 @@ def main():
         # Macros stay where the base put them, and the grid as it was
         base_macros = macros_of(base, macros)
         eco_macros = macros_of(eco, macros)
+        if not base_macros:
+            problems.append("the base DEF holds no macro")
         for name in sorted(set(base_macros) | set(eco_macros)):
             before = base_macros.get(name)
             after = eco_macros.get(name)
-            if before is None or after is None or before.master != after.master or before.place() != after.place():
-                problems.append(f"macro {name} differs from the base")
+            if before is None or after is None:
+                side = "ECO" if before is None else "base"
+                problems.append(f"macro {name} differs from the base: only in the {side}")
+            elif before.master != after.master or before.place() != after.place():
+                problems.append(f"macro {name} differs from the base: {after.master} at {location(eco, after)}, "
+                                f"was {before.master} at {location(base, before)}")
         lines.append(f"{'macros':<24} {len(eco_macros):>8}  base {len(base_macros)}")
 
         # The supply nets' wires, vias and pins, as written
