@@ -10,7 +10,7 @@ BUILD   := build
 all: synth place
 
 help:
-	@echo "targets: synth place ci-flow equiv-flow cts route final gds views clock-check own-checks bench model signoff"
+	@echo "targets: synth place ci-flow equiv-flow cts route final gds views clock-check own-checks bench model formal formal-cases signoff"
 
 # tool commands and synthesis
 include tools/tools.mk
@@ -23,6 +23,9 @@ include tools/tools.mk
 
 # the project's own sign-off scripts
 -include scripts/checks.mk
+
+# formal proofs, outside CI
+-include tests/formal/formal.mk
 
 # ECO revision: SPI-4.2 pins on the north edge
 -include eco/eco.mk

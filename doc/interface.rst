@@ -58,8 +58,9 @@ Port            Dir  Width            Clock         Meaning
 Port timing
 -----------
 
-The budgets below are counted from the mean clock arrival at the port
-registers. Every input is driven by ``sky130_fd_sc_hd__buf_4`` (the clocks by
+The budgets below are counted from the mean clock arrival over all
+registers of the port's clock, and the port registers arrive within 0.4 ns
+of that mean. Every input is driven by ``sky130_fd_sc_hd__buf_4`` (the clocks by
 ``clkbuf_8``), and every output carries 20 fF.
 
 ======================  ================  ==========  ==========  ======================
@@ -596,6 +597,32 @@ separately, and each write takes effect on its own. A DATA_MAX_T of 0 disables
 the periodic training. The configuration must meet the
 bounds on the frame period, ALPHA and DATA_MAX_T in the Ajman-AGG
 Specification, section 7.
+
+Channel numbers that are not built
+----------------------------------
+
+Channel numbers are 6 bits wide, so register addresses and calendar entries
+can name channels ``CHANNELS`` to 63, which have no per-channel state. The
+outcome of each such number is given below.
+
+======================================  ====================================================
+Number                                  Outcome
+======================================  ====================================================
+``WM[c]``, ``MB1[c]`` or ``MB2[c]``     the write is ignored, and no register of a built
+written with c of ``CHANNELS`` or more  channel changes
+The same addresses read                 the read returns 0
+``CAL[k]`` written with a value of      the value is stored and reads back as written
+``CHANNELS`` to 63
+Calendar slot of such an entry          the slot is counted in the frame and in its DIP-2,
+                                        and is otherwise ignored. It sets and clears no
+                                        credit and makes no channel fresh, so a frame whose
+                                        slots name no built channel leaves every credit as
+                                        it was.
+======================================  ====================================================
+
+The block never forms such a number itself. Every poll and selection on
+``ing_addr`` and the ADR field of every payload control word name a channel
+below ``CHANNELS``.
 
 Requests that meet
 ==================
