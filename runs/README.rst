@@ -47,6 +47,8 @@ route_03 mouth blockage global    n/a           n/a           n/a    n/a      88
 route_04 repair rounds  routed    +0.893        n/a           0.000  +0.092   0     0       0.502     46.20%
 grid_01 SRAM edges      routed    +1.089        n/a           0.000  +0.088   0     0       n/a       45.81%
 cts_03 tree by level    routed    +1.245        n/a           0.000  +0.103   0     0       n/a       n/a
+signoff_04 base         routed    +1.045        n/a           0.000  +0.046   0     0       0.515     46.18%
+signoff_04 ECO          ECO       +1.045        n/a           0.000  +0.046   0     0       n/a       46.18%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -82,8 +84,12 @@ route_04_repair_on_extraction.rst  Scan ports by chain clock, test ports, repair
 grid_01_sram_edges.rst             Straps stopped at SRAM halos, and2_0 padded
 cts_03_tree_levels.rst             Tree rebuilt by level to the budget
 eco_01_north_pins.rst              ECO revision on the routed base
+verif_01_survivors_channels.rst    Better tests and proofs for mutant survivors
+signoff_04_both_revisions.rst      Whole run of both revisions from a clean checkout
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
-placement, route_02_final_layout.png the routed layout of route_02, and
-signoff_03_layout.png the layout of the whole run from a clean checkout.
+placement, route_02_final_layout.png the routed layout of route_02,
+signoff_03_layout.png the layout of the whole run from a clean checkout at
+the old outline, and signoff_04_layout.png and signoff_04_eco_layout.png
+the base and ECO layouts of the whole run signoff_04.
