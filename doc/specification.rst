@@ -769,6 +769,12 @@ The latest sinks are registers of ``u_burst_sched`` behind an east tap, and the
 earliest are the SRAM clock pins in the column channel. The sign-off's clocks
 check gives a clock pin slew of 123 ps at tt.
 
+On the layout of the whole run signoff_04, with the grid and routing
+changes of the same closure, the check measured an insertion of 3.221 ns,
+1.801 ns and 1.221 ns and a skew of 0.576 ns, 0.324 ns and 0.220 ns at ss,
+tt and ff, with the port registers within 0.160 ns of their clock's mean.
+The sign-off's clocks check gave a clock pin slew of 121 ps at tt.
+
 Power grid
 ==========
 
