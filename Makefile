@@ -12,6 +12,11 @@ all: synth place
 help:
 	@echo "targets: synth place ci-flow equiv-flow cts route final gds views clock-check own-checks bench model formal formal-cases signoff"
 
+# kit and flow roots, unless the environment gives them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 # tool commands and synthesis
 include tools/tools.mk
 

@@ -12,9 +12,6 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR  ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR      ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-# Synthesis and the layout stages read the kit from the environment
-export FLOW_HOME PDK_ROOT
-
 SRAM_MACROS   := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 PNR_DIR       := $(BUILD)/pnr
 VIEWS_DIR     := $(PNR_DIR)/views
