@@ -43,15 +43,17 @@ def swap_connections(netlist, case, output):
     if swap is None:
         raise SystemExit(f"scan flush: FAIL no 'swap NET NET' line in {case}")
 
+    # Each scan input drives one input pin, the first flop's SCD or the
+    # port buffer in front of it, and the two nets are crossed there
     text = Path(netlist).read_text()
-    patterns = [re.compile(r"\.SCD\(" + re.escape(net) + r"\)") for net in swap]
+    patterns = [re.compile(r"\.(\w+)\(" + re.escape(net) + r"\)") for net in swap]
     for net, pattern in zip(swap, patterns):
         count = len(pattern.findall(text))
         if count != 1:
-            raise SystemExit(f"scan flush: FAIL {net} drives {count} scan inputs in {netlist}, expected one")
-    text = patterns[0].sub(".SCD(@FIRST@)", text)
-    text = patterns[1].sub(f".SCD({swap[0]})", text)
-    text = text.replace(".SCD(@FIRST@)", f".SCD({swap[1]})")
+            raise SystemExit(f"scan flush: FAIL {net} drives {count} input pins in {netlist}, expected one")
+    text = patterns[0].sub(lambda m: f".{m.group(1)}(@FIRST@)", text)
+    text = patterns[1].sub(lambda m: f".{m.group(1)}({swap[0]})", text)
+    text = text.replace("(@FIRST@)", f"({swap[1]})")
     Path(output).parent.mkdir(parents=True, exist_ok=True)
     Path(output).write_text(text)
     print(f"scan flush: {output} has {swap[0]} and {swap[1]} crossed")
