@@ -48,7 +48,9 @@ route_04 repair rounds  routed    +0.893        n/a           0.000  +0.092   0 
 grid_01 SRAM edges      routed    +1.089        n/a           0.000  +0.088   0     0       n/a       45.81%
 cts_03 tree by level    routed    +1.245        n/a           0.000  +0.103   0     0       n/a       n/a
 signoff_04 base         routed    +1.045        n/a           0.000  +0.046   0     0       0.515     46.18%
-signoff_04 ECO          ECO       +1.045        n/a           0.000  +0.046   0     0       n/a       46.18%
+signoff_04 ECO          ECO       +1.045        n/a           0.000  +0.093   0     0       0.516     46.18%
+signoff_05 base release routed    +1.045        n/a           0.000  +0.046   0     0       0.515     46.18%
+signoff_05 ECO release  ECO       +1.045        n/a           0.000  +0.093   0     0       0.516     46.18%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -86,6 +88,7 @@ cts_03_tree_levels.rst             Tree rebuilt by level to the budget
 eco_01_north_pins.rst              ECO revision on the routed base
 verif_01_survivors_channels.rst    Better tests and proofs for mutant survivors
 signoff_04_both_revisions.rst      Whole run of both revisions from a clean checkout
+signoff_05_release.rst             Release run: SIGNOFF PASS on both revisions
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed

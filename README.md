@@ -14,57 +14,57 @@ Two revisions are delivered. The base revision has the SPI-4.2 pins on the north
 east edge. The ECO revision, made by script on the routed base database, moves them to the
 north edge and meets output and input budgets of 6.7 ns and 6.4 ns; everything else is frozen.
 
-The whole run signoff_04 (commit 0fd1b3e) failed, on both revisions, only on the open list's
-stale rows and on figures recorded at the earlier outline: every design check and every own
-check passed. The list was cleared and the figures recorded; the release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout, is recorded in runs/signoff_05 when it ends.
+**Release 1.0 is commit 339e203.** `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of it rebuilt both revisions to GDS and gave `SIGNOFF PASS` for `ajman_agg` and
+`SIGNOFF PASS` for `ajman_agg_eco` under the release bars, and every own check passed
+(runs/signoff_05_release.rst). Later commits change only documents, run records, the scan
+flush's bad-input case and the Makefile's defaults of the kit paths. Both revisions are signed off.
 
 ## Targets and results
 
-The layout and sign-off figures come from the whole run of runs/signoff_04_both_revisions.rst,
-which `make signoff` made from a clean checkout of commit 0fd1b3e (both revisions, the
-sign-off command on each and every own check). The function figures are that run's too.
+The figures come from the release run signoff_05 (runs/signoff_05_release.rst), which
+`make signoff SIGNOFF_FLAGS=--release` made from a clean checkout of commit 339e203. Its
+layouts match those of the whole run signoff_04 (commit 0fd1b3e) figure for figure.
 
 | Target | Specification | Measured, base revision | Run |
 |---|---|---|---|
-| Ingress acceptance, sustained workload | 100 % | 100.000 % | signoff_04, bench `test=workload` |
-| Status to first burst, worst over all runs | at most 12 core cycles | 10 | signoff_04, bench |
-| Cells at the first synthesis (`CHANNELS` = 50) | about 36,000 (size check at most 72,000) | 35,925 logic cells, 7,117 flops | signoff_04, `size` |
-| Line and branch coverage | 90 % | 100 % and 99.47 % | signoff_04, `coverage` |
-| Mutants caught | 85 % and 70 % | 27 of 30 (90 %), 16 of 20 (80 %) | signoff_04, `mutants` |
-| Setup, func, ss_100C_1v60, 0.4 ns uncertainty, 5 % OCV | WNS >= 0 | +1.045 ns | signoff_04 |
-| Hold, func and shift, every corner | >= 0 | +0.046 ns (ff), +0.136 ns (tt), +0.393 ns (ss) | signoff_04 |
-| Slew, capacitance, fanout | no pin over | none over | signoff_04, `electrical` |
-| Core clock insertion, ss | at most 3.5 ns | 3.221 ns (1.801 tt, 1.221 ff) | signoff_04, own clock-tree check |
-| Core clock skew, registers and SRAM pins, ss | at most 0.7 ns | 0.576 ns (0.324 tt, 0.220 ff) | signoff_04, own clock-tree check |
-| Port registers from their clock's mean arrival | within 0.4 ns | 0.160 ns at most (ing_clk, ss) | signoff_04, own clock-tree check |
-| Clock pin slew at tt | at most 150 ps | 121 ps | signoff_04, `clocks` |
-| Static IR drop, SRAMs at 8 mW | at most 3 % per rail | 0.42 % VPWR, 0.41 % VGND | signoff_04, `ir` |
-| Power on the workload, tt | (recorded) | 149.9 mW | signoff_04, `power` |
-| Router violations, DRC, antennas, LVS | none | none | signoff_04 |
-| Equivalence, crossings, gate simulation | pass | pass; synthesized netlist also proved equal to the RTL | signoff_04, `make equiv-synth` |
-| Utilization, outline | 46 %, aspect at most 1.5, die at most 6.75 mm2 | 46.18 %, core 2830 x 2342 um (1.21), die 6.738 mm2 | signoff_04, floorplan check |
+| Ingress acceptance, sustained workload | 100 % | 100.000 % | signoff_05, bench `test=workload` |
+| Status to first burst, worst over all runs | at most 12 core cycles | 10 | signoff_05, bench |
+| Cells at the first synthesis (`CHANNELS` = 50) | about 36,000 (size check at most 72,000) | 35,925 logic cells, 7,117 flops | signoff_05, `size` |
+| Line and branch coverage | 90 % | 100 % and 99.47 % | signoff_05, `coverage` |
+| Mutants caught | 85 % and 70 % | 28 of 30 (93.3 %), 17 of 20 (85 %) | signoff_05, `mutants` |
+| Setup, func, ss_100C_1v60, 0.4 ns uncertainty, 5 % OCV | WNS >= 0 | +1.045 ns | signoff_05 |
+| Hold, func and shift, every corner | >= 0 | +0.046 ns (ff), +0.136 ns (tt), +0.393 ns (ss) | signoff_05 |
+| Slew, capacitance, fanout | no pin over | none over | signoff_05, `electrical` |
+| Core clock insertion, ss | at most 3.5 ns | 3.221 ns (1.801 tt, 1.221 ff) | signoff_05, own clock-tree check |
+| Core clock skew, registers and SRAM pins, ss | at most 0.7 ns | 0.576 ns (0.324 tt, 0.220 ff) | signoff_05, own clock-tree check |
+| Port registers from their clock's mean arrival | within 0.4 ns | 0.160 ns at most (ing_clk, ss) | signoff_05, own clock-tree check |
+| Clock pin slew at tt | at most 150 ps | 121 ps | signoff_05, `clocks` |
+| Static IR drop, SRAMs at 8 mW | at most 3 % per rail | 0.42 % VPWR, 0.41 % VGND | signoff_05, `ir` |
+| Power on the workload, tt | (recorded) | 149.9 mW | signoff_05, `power` |
+| Router violations, DRC, antennas, LVS | none | none | signoff_05 |
+| Equivalence, crossings, gate simulation | pass | pass; synthesized netlist also proved equal to the RTL | signoff_05, `make equiv-synth` |
+| Utilization, outline | 46 %, aspect at most 1.5, die at most 6.75 mm2 | 46.18 %, core 2830 x 2342 um (1.21), die 6.738 mm2 | signoff_05, floorplan check |
 | Signals on met1 to met4, power on met4 and met5 | as stated | as stated | floorplan check |
-| Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 645 flops | signoff_04, scan flush |
+| Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 645 flops | signoff_05, scan flush |
 
 The ECO revision keeps every figure above that its frozen items fix (clock tree, grid,
 outline, SRAMs, other pins), and adds the following.
 
 | Target | Specification | Measured, ECO revision | Run |
 |---|---|---|---|
-| SPI-4.2 output budget 6.7 ns, setup at ss | WNS >= 0 | +3.518 ns (`spi_tdat[19]`) | signoff_04, ECO `slack` |
-| SPI-4.2 input budget 6.4 ns, ss | WNS >= 0 | met, within the design WNS of +1.045 ns | signoff_04, ECO `slack` |
-| Standard cells added, moved or resized | at most 1,500, no flop added | 107 (9 added, 72 moved, 30 resized), no flop | signoff_04, disturbance check |
-| Clock tree unchanged | every instance, master and place | unchanged, wires too (591 core_clk tree nets) | signoff_04, clock frozen check |
-| Frozen clock tree, logic, outline, pins, met5 | unchanged | unchanged | signoff_04, ECO `frozen` |
-| Equivalence with the frozen RTL | proved | ECO netlist = synthesized netlist = RTL | signoff_04, ECO `equiv` and `make equiv-synth` |
+| SPI-4.2 output budget 6.7 ns, setup at ss | WNS >= 0 | +3.518 ns (`spi_tdat[19]`) | signoff_05, ECO `slack` |
+| SPI-4.2 input budget 6.4 ns, ss | WNS >= 0 | met, within the design WNS of +1.045 ns | signoff_05, ECO `slack` |
+| Standard cells added, moved or resized | at most 1,500, no flop added | 107 (9 added, 72 moved, 30 resized), no flop | signoff_05, disturbance check |
+| Clock tree unchanged | every instance, master and place | unchanged, wires too (591 core_clk tree nets) | signoff_05, clock frozen check |
+| Frozen clock tree, logic, outline, pins, met5 | unchanged | unchanged | signoff_05, ECO `frozen` |
+| Equivalence with the frozen RTL | proved | ECO netlist = synthesized netlist = RTL | signoff_05, ECO `equiv` and `make equiv-synth` |
 | SPI-4.2 pins | north edge, bits ascending west to east | spi_tstat, spi_tctl, spi_tdat from x 2547.71 to 2833.37 um | floorplan check with north pins |
 
 ## Status
 
-Both revisions pass every check of the sign-off command and every own check on the
-layouts of run signoff_04. That run's verdicts were SIGNOFF FAIL only for the bookkeeping
-items named above, so the block is not yet signed off by a run.
+Signed off: both revisions give SIGNOFF PASS under the release bars from a clean checkout,
+and every own check passes.
 
 Closed: the specification, interface, integration notes and review table (DR-1 to DR-26);
 the two protocol models (`make model`); the full-size RTL with `CHANNELS` = 50; the
@@ -81,8 +81,9 @@ without a proof (runs/verif_01_survivors_channels.rst).
 
 Known weaknesses: packets of 1 to 4 bytes alone are accepted at about 50 % (the
 specification's throughput section derives it); per-channel reads by a channel number of
-50 to 63 read x in the RTL, so the equivalence jobs take an x of the RTL as any value
-(runs/equiv_01_channels50.rst); the RTL comparison of the sign-off rests 2 of 21,942 compare
+50 to 63 would read x in the RTL, so the equivalence jobs take an x of the RTL as any value
+(runs/equiv_01_channels50.rst), while the SBY proof `channel_index` shows that no such
+number indexes a per-channel array and every bench run asserts it at the pins; the RTL comparison of the sign-off rests 2 of 21,942 compare
 points on random cycles; the SRAMs have a typical view only, so every figure that rests on
 them is an estimate.
 
@@ -92,6 +93,18 @@ The RTL is frozen at commit 2a5df72. After the freeze an RTL change needs a reas
 report, a review finding or a failing test, and none has been made. The outline was fixed at
 the freeze from the routed areas: 3.04 mm2 of standard cells, taps and macros over a core of
 6.62 mm2.
+
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Commit | 339e203 |
+| Base revision | SIGNOFF PASS, release bars |
+| ECO revision | SIGNOFF PASS, release bars |
+| Rebuild | `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, about 75 minutes on 8 threads |
+| Views | `build/handoff/` (base) and `build/eco/handoff/` (ECO): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| Sign-off reports | `build/signoff/ajman_agg/` and `build/signoff/ajman_agg_eco/` |
+| Integration | doc/integration.rst |
 
 ## Using the repository
 
