@@ -499,8 +499,9 @@ percent, and must be at least 100.
 Memories
 ========
 
-The block has nine SRAM macros, listed below. Both ports of every macro are
-clocked by ``core_clk``.
+The block has nine SRAM macros, listed below. Each port of every macro is
+clocked by ``core_clk`` through a clock gate of its own, described in the
+section on power.
 
 ============================  =====================================  ================================
 Instance                      Macro                                  Use
@@ -546,6 +547,78 @@ of the kit at ss_100C_1v60, ``clkinv_16``, gives 0.024 ns into the pin's own
 need such an inverter beside every pin, with a sharp input of its own. The
 pins are therefore held to the design limit of 0.75 ns, and the macros'
 delays at those slews are extrapolated from their tables, as estimates.
+
+Power
+=====
+
+Budget
+------
+
+The block must draw at most 125 mW on the workload run at tt_025C_1v80, with
+every SRAM counted at its fixed 8 mW (the same figure that the IR-drop
+analysis takes) plus the internal power that its Liberty view gives on its
+clock pins. The figure is measured on the routed netlist with extracted
+parasitics, on the activity of the workload run of the testbench.
+
+Release 1.0 drew 149.9 mW in that run, split as follows.
+
+==========================  ==========  ===========================================
+Group                       Power (mW)  Content
+==========================  ==========  ===========================================
+SRAMs, fixed                72.0        9 macros at 8 mW
+SRAMs, clock pins           37.6        every ``clk0`` and ``clk1`` edge, selected
+                                        or not
+Clock network               13.4        tree cells and clock wires
+Registers                   16.9        7,117 scan flops
+Logic                       10.0        combinational cells and signal wires
+Leakage                     0.15
+==========================  ==========  ===========================================
+
+Each edge at a clock pin of a 512x32 macro costs 13.8 pJ in its view, and
+9.4 pJ at the 1024x8 macro, whether the port is selected or not. In the
+workload at most one data macro writes and one pair reads in a cycle, so
+most of the 37.6 mW was spent on ports that were not selected.
+
+SRAM port gates
+---------------
+
+Each port of every macro has a clock gate in its wrapper, enabled by the
+same registered select that drives the port's chip select (``dwr_en``,
+``twr_en``, ``csb_q`` of the read path and the tag read enable). A port
+therefore sees a clock edge only in a cycle in which it is selected, and a
+port that is not selected keeps its state, exactly as with its chip select
+high. The select is a register output, so the enable reaches the gate one
+full cycle before the edge that it passes, and no path of more than one
+cycle is added. The macros give read data after the falling edge of the read
+cycle and hold it while their clock is stopped, so the capture at the next
+rising edge is unchanged. The selects are cleared by their own resets, so no
+SRAM port is clocked in reset. In shift and capture mode the test enable
+opens every gate.
+
+Register gates
+--------------
+
+Registers that rarely load are gated by group through the same clock-gate
+wrapper, where the flops that a gate stops outweigh the gate and its share
+of the tree. The gated groups are listed below.
+
+===============================  =======  =====  ====================================
+Group                            Flops    Gates  Enable
+===============================  =======  =====  ====================================
+Register file, 16 entries        1,868    20     a ring write to the group, or reset
+SRAM ports                       macros   18     the port's registered select
+Credit table, four channels      400      13     a commit that touches one of the
+                                                 four, a charge to one of them, a
+                                                 credit clear, or reset
+Read capture, one pair           256      4      a row read of the pair in the
+                                                 previous cycle
+===============================  =======  =====  ====================================
+
+The other per-channel state is not gated. The FIFO manager's write pointers
+and the scheduler's read pointers and head tags are read by the project's
+formal proofs on one clock, and the ingress FIFO's storage is on the
+``ing_clk`` tree, whose builder does not balance gated branches against the
+port registers. Their figures are given in run power_01.
 
 Floorplan
 =========
@@ -888,7 +961,10 @@ The clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells whose test enable is
 ``scan_en`` or ``test_mode``. The register file has one gate per group of 16
 per-channel or calendar registers (20 gates at 64 channels), each enabled by a
 write to its group and also during reset, so that the synchronous reset reaches
-the gated flops. The other settings and the counters are not gated. In shift
+the gated flops. The credit table's gates open in reset for the same reason.
+The SRAM ports and the read capture registers have no reset, and their gates
+follow their selects alone. The other settings and the counters are not
+gated. In shift
 mode ``test_mode`` and ``scan_en`` are 1, all three clock pins carry a 20 MHz
 shift clock, and the resets are held inactive. The RTL ties ``scan_out`` to 0,
 and the chains are stitched in the flow. Each scan output is gated by

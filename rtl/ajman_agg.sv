@@ -291,6 +291,7 @@ module ajman_agg #(
   logic [7:0]   tag_dout1;
   sram_512x32 u_data_0 (
     .clk     (core_clk),
+    .test_enable (test_enable),
     .wr_en   (dwr_en[0]),
     .wr_addr (dwr_addr),
     .wr_data (dwr_data),
@@ -300,6 +301,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_1 (
     .clk     (core_clk),
+    .test_enable (test_enable),
     .wr_en   (dwr_en[1]),
     .wr_addr (dwr_addr),
     .wr_data (dwr_data),
@@ -309,6 +311,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_2 (
     .clk     (core_clk),
+    .test_enable (test_enable),
     .wr_en   (dwr_en[2]),
     .wr_addr (dwr_addr),
     .wr_data (dwr_data),
@@ -318,6 +321,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_3 (
     .clk     (core_clk),
+    .test_enable (test_enable),
     .wr_en   (dwr_en[3]),
     .wr_addr (dwr_addr),
     .wr_data (dwr_data),
@@ -327,6 +331,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_4 (
     .clk     (core_clk),
+    .test_enable (test_enable),
     .wr_en   (dwr_en[4]),
     .wr_addr (dwr_addr),
     .wr_data (dwr_data),
@@ -336,6 +341,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_5 (
     .clk     (core_clk),
+    .test_enable (test_enable),
     .wr_en   (dwr_en[5]),
     .wr_addr (dwr_addr),
     .wr_data (dwr_data),
@@ -345,6 +351,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_6 (
     .clk     (core_clk),
+    .test_enable (test_enable),
     .wr_en   (dwr_en[6]),
     .wr_addr (dwr_addr),
     .wr_data (dwr_data),
@@ -354,6 +361,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_7 (
     .clk     (core_clk),
+    .test_enable (test_enable),
     .wr_en   (dwr_en[7]),
     .wr_addr (dwr_addr),
     .wr_data (dwr_data),
@@ -363,6 +371,7 @@ module ajman_agg #(
   );
   sram_1024x8 u_tag (
     .clk     (core_clk),
+    .test_enable (test_enable),
     .wr_en   (twr_en),
     .wr_addr (twr_addr),
     .wr_data (twr_data),
@@ -424,6 +433,7 @@ module ajman_agg #(
   ) u_credit_tbl (
     .clk               (core_clk),
     .rst_n             (core_rst_n_int),
+    .test_enable       (test_enable),
     .commit            (commit),
     .commit_touched    (commit_touched),
     .commit_status_all (commit_status_all),
@@ -511,6 +521,7 @@ module ajman_agg #(
   rd_path u_rd_path (
     .clk            (core_clk),
     .rst_n          (core_rst_n_int),
+    .test_enable    (test_enable),
     .tok_valid      (tok_valid),
     .tok_type       (tok_type),
     .tok_ch         (tok_ch),

@@ -7,6 +7,7 @@ module credit_tbl #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic                  commit,
   input  logic [CHANNELS-1:0]   commit_touched,
   input  logic [CHANNELS*2-1:0] commit_status_all,
@@ -18,8 +19,12 @@ module credit_tbl #(
   output logic [CHANNELS*8-1:0] credit_all
 );
 
+  localparam int GROUP  = 4;
+  localparam int GROUPS = (CHANNELS + GROUP - 1) / GROUP;
+
   logic [CHANNELS*8-1:0] credit_q;
   logic [CHANNELS*8-1:0] credit_d;
+  logic [CHANNELS-1:0]   load;
 
   // A commit and a charge on one entry give the new value less one block.
   always_comb begin
@@ -39,6 +44,8 @@ module credit_tbl #(
         default: grant = 8'd0;
       endcase
 
+      load[c] = clear_all || (commit && commit_touched[c]) || charged;
+
       if (clear_all) begin
         credit_d[c*8 +: 8] = 8'd0;
       end else if (commit && commit_touched[c]) begin
@@ -55,12 +62,31 @@ module credit_tbl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_q <= '0;
-    end else begin
-      credit_q <= credit_d;
+  // Each group of channels is clocked only when one of its entries loads,
+  // and throughout reset.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int FIRST = g * GROUP;
+    localparam int COUNT = (FIRST + GROUP <= CHANNELS) ? GROUP : CHANNELS - FIRST;
+
+    logic               group_clk;
+    logic [COUNT*8-1:0] credit_r;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~rst_n | (|load[FIRST +: COUNT])),
+      .test_enable (test_enable),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        credit_r <= '0;
+      end else begin
+        credit_r <= credit_d[FIRST*8 +: COUNT*8];
+      end
     end
+
+    assign credit_q[FIRST*8 +: COUNT*8] = credit_r;
   end
 
   assign credit_all = credit_q;

@@ -5,6 +5,7 @@
 module rd_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         tok_valid,
   input  logic [1:0]   tok_type,
   input  logic [5:0]   tok_ch,
@@ -143,13 +144,29 @@ module rd_path (
     end
   end
 
-  // Read data follows the falling edge, so it is taken at the next rising edge.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (stage6_q.valid && stage6_q.kind == TOK_ROW && stage6_q.pair == 2'(p)) begin
-        capture_q[p] <= {data_dout1[(2*p)*32 +: 32], data_dout1[(2*p+1)*32 +: 32]};
+  // Read data follows the falling edge, so it is taken at the next rising
+  // edge. Each pair's capture register is clocked only in that cycle.
+  for (genvar p = 0; p < 4; p++) begin : g_capture
+    logic        capture;
+    logic        capture_clk;
+    logic [63:0] capture_r;
+
+    assign capture = stage6_q.valid && stage6_q.kind == TOK_ROW && stage6_q.pair == 2'(p);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture),
+      .test_enable (test_enable),
+      .gclk        (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      if (capture) begin
+        capture_r <= {data_dout1[(2*p)*32 +: 32], data_dout1[(2*p+1)*32 +: 32]};
       end
     end
+
+    assign capture_q[p] = capture_r;
   end
 
   always_ff @(posedge clk) begin

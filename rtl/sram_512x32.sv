@@ -4,6 +4,7 @@
 
 module sram_512x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -14,22 +15,40 @@ module sram_512x32 (
 
   logic        wr_csb;
   logic        rd_csb;
+  logic        wr_clk;
+  logic        rd_clk;
   logic [31:0] port0_unused;
 
   assign wr_csb = ~wr_en;
   assign rd_csb = ~rd_en;
 
+  // Each port is clocked only in the cycles in which it is selected, by
+  // the same registered select that drives its chip select.
+  clock_gate u_wr_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (test_enable),
+    .gclk        (wr_clk)
+  );
+
+  clock_gate u_rd_gate (
+    .clk         (clk),
+    .enable      (rd_en),
+    .test_enable (test_enable),
+    .gclk        (rd_clk)
+  );
+
   // Port 0 only writes, whole words. Port 1 only reads, and its data is
   // valid after the falling edge of the read cycle.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (wr_clk),
     .csb0   (wr_csb),
     .web0   (wr_csb),
     .wmask0 (4'b1111),
     .addr0  (wr_addr),
     .din0   (wr_data),
     .dout0  (port0_unused),
-    .clk1   (clk),
+    .clk1   (rd_clk),
     .csb1   (rd_csb),
     .addr1  (rd_addr),
     .dout1  (rd_data)
