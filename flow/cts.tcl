@@ -65,16 +65,59 @@ proc net_sinks {net_name} {
   return $sinks
 }
 
+# The gate of an SRAM port stands beside the macro's clock pin, just
+# outside the halo, and joins its tap as a sink. Its only load is that pin,
+# so it needs no copies and no leaf.
+proc macro_gate_pin {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+proc place_beside_pin {inst pin} {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [[$pin getInst] getBBox]
+  set clearance [dbu [expr {$::macro_halo + 2.0}]]
+  set edges [list \
+    [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $clearance}] $pin_y] \
+    [list [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $clearance}] $pin_y] \
+    [list [expr {$pin_y - [$box yMin]}] $pin_x [expr {[$box yMin] - $clearance}]] \
+    [list [expr {[$box yMax] - $pin_y}] $pin_x [expr {[$box yMax] + $clearance}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list [microns $x] [microns $y]]
+}
+
 set sinks {}
 set gates {}
+set macro_gates {}
 foreach sink [net_sinks core_clk] {
-  if {[string match *dlclkp* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
-    lappend gates [[lindex $sink 0] getInst]
-  } else {
+  set inst [[lindex $sink 0] getInst]
+  if {![string match *dlclkp* [[$inst getMaster] getName]]} {
     lappend sinks $sink
+    continue
   }
+  $inst swapMaster [$db findMaster $gate_cell]
+  set pin [macro_gate_pin $inst]
+  if {$pin eq ""} {
+    lappend gates $inst
+    continue
+  }
+  lassign [place_beside_pin $inst $pin] x y
+  [[$inst findITerm GCLK] getNet] setSigType CLOCK
+  lappend sinks [list [lindex $sink 0] $x $y]
+  lappend macro_gates $inst
+  puts [format "macro gate %-40s %9.3f %9.3f for %s" [$inst getName] $x $y [[$pin getInst] getName]/[[$pin getMTerm] getName]]
 }
-puts "core_clk: [llength $sinks] sinks and [llength $gates] clock gates"
+puts "core_clk: [llength $sinks] sinks, [llength $macro_gates] of them SRAM port gates, and [llength $gates] clock gates"
 
 proc centroid {points} {
   set sum_x 0.0
@@ -325,7 +368,38 @@ foreach group [split_points $gate_points $gate_branch_size $gate_branch_span] {
   incr number
 }
 
-# Gate hubs by k-means over the branches, seeded along x
+# Branches over the SRAM array hang from the nearest inverter of the west
+# and column branches, which keeps the polarity of a gate hub. A hub there
+# would take its clock from the turn, 2 mm east.
+set array_branch_parents {clock_west_2 clock_column_2 clock_column_3}
+set hub_branches {}
+foreach branch $gate_branches {
+  lassign $branch number x y
+  if {$x > $array_x1 + $macro_halo} {
+    lappend hub_branches $branch
+    continue
+  }
+  set best ""
+  set best_distance 1e12
+  foreach candidate $branches {
+    lassign $candidate name master cell_x cell_y
+    if {$name ni $array_branch_parents} {
+      continue
+    }
+    set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  set name clock_gates_array_$number
+  lappend branches [list $name $trunk_buffer $x $y $best]
+  set gate_loads($name) [lmap point $branch_copies($number) {[lindex $point 0] findITerm CLK}]
+  puts [format "gate branch %-24s %9.3f %9.3f from %s" $name $x $y $best]
+}
+set gate_branches $hub_branches
+
+# Gate hubs by k-means over the other branches, seeded along x
 set sorted [lsort -real -index 1 $gate_branches]
 set seeds {}
 for {set cluster 0} {$cluster < $gate_hub_count} {incr cluster} {
@@ -635,9 +709,9 @@ set latest [report_groups [group_arrivals]]
 puts [format "clock groups after pads: latest %.3f ns" $latest]
 
 # Trunk and tap cells stay where the script put them
-foreach inst [concat $trunk_insts $tap_insts $gate_leaf_insts $pad_insts] {
+foreach inst [concat $trunk_insts $tap_insts $gate_leaf_insts $pad_insts $macro_gates] {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap inst [concat $tap_insts $gate_leaf_insts $pad_insts] {$inst getName}]
+set_dont_touch [lmap inst [concat $tap_insts $gate_leaf_insts $pad_insts $macro_gates] {$inst getName}]
 
 save_stage 4_1_cts
