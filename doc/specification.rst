@@ -741,8 +741,16 @@ hubs feed the branches of one cluster. A gated register therefore passes the
 same number of cells from the pin as a register behind an east tap, and every
 path passes an even number of inverters.
 
-The cells of the tree are listed below by level. The ECO's clock check finds
-them by these names.
+The gate branches whose copies lie over the SRAM array (the read capture
+registers beside their pairs, and any gated register west of the array's
+east edge) take the clock from the nearest inverter of the west and column
+branches instead of a gate hub, which would feed them from the turn 2 mm
+away. Each SRAM port gate drives only its macro pin. It stands beside that
+pin, just outside the halo, and joins the nearest tap as a sink, with no
+copy and no leaf, so the pin passes the gate in place of a builder leaf.
+
+The cells of the tree of run power_01 are listed below by level. The ECO's
+clock check finds them by these names.
 
 .. table:: Cells of the core_clk tree
 
@@ -757,14 +765,18 @@ them by these names.
                            ``clock_column_3``
    East branches           ``clock_hub``, ``clock_east_N``     7      ``clkinv_16``
    Gate hubs               ``clock_gates_H``                   3      ``clkinv_16``
-   Gate branches           ``clock_gates_H_B``                 23     ``clkbuf_16``
-   Taps                    ``clock_tap_*``                     33     ``clkinv_16`` in the east,
+   Gate branches           ``clock_gates_H_B``                 21     ``clkbuf_16``
+   Taps                    ``clock_tap_*``                     31     ``clkinv_16`` in the east,
                                                                       else ``clkbuf_16``
-   Gate copies             the 20 gates of ``u_reg_file``,     184    ``sdlclkp_4``
+   Gate branches, array    ``clock_gates_array_B``             9      ``clkbuf_16``
+   Gate copies             the 37 register gates,              222    ``sdlclkp_4``
                            ``clock_gate_G_N``
-   Gate leaves             ``clock_gate_leaf_G_N``             184    ``clkbuf_16``
-   Delay pads              ``clock_pad_*``                     95     ``clkbuf_8``
-   Builder cells           ``clkbuf_*`` below the taps         222    ``clkbuf_4`` to ``clkbuf_16``
+   SRAM port gates         ``u_data_N.u_wr_gate``,             18     ``sdlclkp_4``
+                           ``u_data_N.u_rd_gate``, and those
+                           of ``u_tag``
+   Gate leaves             ``clock_gate_leaf_G_N``             222    ``clkbuf_16``
+   Delay pads              ``clock_pad_*``                     89     ``clkbuf_8``
+   Builder cells           ``clkbuf_*`` below the taps         190    ``clkbuf_4`` to ``clkbuf_16``
    ======================  ==================================  =====  =============================
 
 Nets that span 600 um or more run on met3 and met4 at twice the width and
@@ -1155,7 +1167,12 @@ writes its database, DEF, netlist and GDS beside the base ones.
    load limit in hand, because the estimates on global routes read a long
    port net's slew about a third under the sign-off's extraction. New and
    resized cells are legalized with all other cells locked again, and their
-   nets are routed globally.
+   nets are routed globally. Each legalization keeps the free cells off the
+   met1 wires of the clock nets within 100 um, by placement blockages that
+   are removed again after it. On the first ECO of the gated base (run
+   power_01) a new slew buffer landed under a leaf wire of the SPI-4.2 tap,
+   and the router moved that wire aside to reach its pins, which the clock
+   check rejects.
 #. The detailed router routes the nets without wires, and the antenna check
    and diode repair run for up to five rounds as in the base revision. The
    router keeps the other wires where it can, but it may reroute a neighbour

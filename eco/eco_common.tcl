@@ -109,10 +109,50 @@ proc report_changes {} {
 # The padding is taken off again, and the placement checked only after
 # fill, because base cells placed before the padding would otherwise be
 # moved by repair or fail the check, though the ECO may not move them.
+# The clock nets keep their wires, and the router moved a leaf wire aside
+# where a new buffer's pins lay under it. Placement blockages over the met1
+# wires of the clock nets near the free cells keep them from such sites.
+proc block_clock_wires {cells} {
+  set window [dbu 100.0]
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin] - $window)}]
+    set y0 [expr {min($y0, [$box yMin] - $window)}]
+    set x1 [expr {max($x1, [$box xMax] + $window)}]
+    set y1 [expr {max($y1, [$box yMax] + $window)}]
+  }
+  set blockages {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "met1"} {
+        continue
+      }
+      if {[$shape xMax] < $x0 || [$shape xMin] > $x1 || [$shape yMax] < $y0 || [$shape yMin] > $y1} {
+        continue
+      }
+      lappend blockages [odb::dbBlockage_create [block] [expr {[$shape xMin] - [dbu 0.5]}] [$shape yMin] \
+        [expr {[$shape xMax] + [dbu 0.5]}] [$shape yMax]]
+    }
+  }
+  puts "eco: [llength $blockages] clock wire blockages near [llength $cells] cells"
+  return $blockages
+}
+
 proc legalize_only {cells} {
   foreach inst $cells {
     set free([$inst getName]) 1
   }
+  set blockages [block_clock_wires $cells]
   set held {}
   foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![info exists free([$inst getName])]} {
@@ -124,6 +164,9 @@ proc legalize_only {cells} {
   set_placement_padding -masters $::npc_padding_masters -left 1 -right 1
   detailed_placement
   set_placement_padding -masters $::npc_padding_masters -left 0 -right 0
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
