@@ -290,94 +290,103 @@ module ajman_agg #(
   logic [9:0]   tag_addr1;
   logic [7:0]   tag_dout1;
   sram_512x32 u_data_0 (
-    .clk     (core_clk),
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_int),
     .test_enable (test_enable),
-    .wr_en   (dwr_en[0]),
-    .wr_addr (dwr_addr),
-    .wr_data (dwr_data),
-    .rd_en   (~data_csb1[0]),
-    .rd_addr (data_addr1),
-    .rd_data (data_dout1[0 +: 32])
+    .wr_en       (dwr_en[0]),
+    .wr_addr     (dwr_addr),
+    .wr_data     (dwr_data),
+    .rd_en       (~data_csb1[0]),
+    .rd_addr     (data_addr1),
+    .rd_data     (data_dout1[0 +: 32])
   );
   sram_512x32 u_data_1 (
-    .clk     (core_clk),
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_int),
     .test_enable (test_enable),
-    .wr_en   (dwr_en[1]),
-    .wr_addr (dwr_addr),
-    .wr_data (dwr_data),
-    .rd_en   (~data_csb1[1]),
-    .rd_addr (data_addr1),
-    .rd_data (data_dout1[32 +: 32])
+    .wr_en       (dwr_en[1]),
+    .wr_addr     (dwr_addr),
+    .wr_data     (dwr_data),
+    .rd_en       (~data_csb1[1]),
+    .rd_addr     (data_addr1),
+    .rd_data     (data_dout1[32 +: 32])
   );
   sram_512x32 u_data_2 (
-    .clk     (core_clk),
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_int),
     .test_enable (test_enable),
-    .wr_en   (dwr_en[2]),
-    .wr_addr (dwr_addr),
-    .wr_data (dwr_data),
-    .rd_en   (~data_csb1[2]),
-    .rd_addr (data_addr1),
-    .rd_data (data_dout1[64 +: 32])
+    .wr_en       (dwr_en[2]),
+    .wr_addr     (dwr_addr),
+    .wr_data     (dwr_data),
+    .rd_en       (~data_csb1[2]),
+    .rd_addr     (data_addr1),
+    .rd_data     (data_dout1[64 +: 32])
   );
   sram_512x32 u_data_3 (
-    .clk     (core_clk),
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_int),
     .test_enable (test_enable),
-    .wr_en   (dwr_en[3]),
-    .wr_addr (dwr_addr),
-    .wr_data (dwr_data),
-    .rd_en   (~data_csb1[3]),
-    .rd_addr (data_addr1),
-    .rd_data (data_dout1[96 +: 32])
+    .wr_en       (dwr_en[3]),
+    .wr_addr     (dwr_addr),
+    .wr_data     (dwr_data),
+    .rd_en       (~data_csb1[3]),
+    .rd_addr     (data_addr1),
+    .rd_data     (data_dout1[96 +: 32])
   );
   sram_512x32 u_data_4 (
-    .clk     (core_clk),
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_int),
     .test_enable (test_enable),
-    .wr_en   (dwr_en[4]),
-    .wr_addr (dwr_addr),
-    .wr_data (dwr_data),
-    .rd_en   (~data_csb1[4]),
-    .rd_addr (data_addr1),
-    .rd_data (data_dout1[128 +: 32])
+    .wr_en       (dwr_en[4]),
+    .wr_addr     (dwr_addr),
+    .wr_data     (dwr_data),
+    .rd_en       (~data_csb1[4]),
+    .rd_addr     (data_addr1),
+    .rd_data     (data_dout1[128 +: 32])
   );
   sram_512x32 u_data_5 (
-    .clk     (core_clk),
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_int),
     .test_enable (test_enable),
-    .wr_en   (dwr_en[5]),
-    .wr_addr (dwr_addr),
-    .wr_data (dwr_data),
-    .rd_en   (~data_csb1[5]),
-    .rd_addr (data_addr1),
-    .rd_data (data_dout1[160 +: 32])
+    .wr_en       (dwr_en[5]),
+    .wr_addr     (dwr_addr),
+    .wr_data     (dwr_data),
+    .rd_en       (~data_csb1[5]),
+    .rd_addr     (data_addr1),
+    .rd_data     (data_dout1[160 +: 32])
   );
   sram_512x32 u_data_6 (
-    .clk     (core_clk),
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_int),
     .test_enable (test_enable),
-    .wr_en   (dwr_en[6]),
-    .wr_addr (dwr_addr),
-    .wr_data (dwr_data),
-    .rd_en   (~data_csb1[6]),
-    .rd_addr (data_addr1),
-    .rd_data (data_dout1[192 +: 32])
+    .wr_en       (dwr_en[6]),
+    .wr_addr     (dwr_addr),
+    .wr_data     (dwr_data),
+    .rd_en       (~data_csb1[6]),
+    .rd_addr     (data_addr1),
+    .rd_data     (data_dout1[192 +: 32])
   );
   sram_512x32 u_data_7 (
-    .clk     (core_clk),
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_int),
     .test_enable (test_enable),
-    .wr_en   (dwr_en[7]),
-    .wr_addr (dwr_addr),
-    .wr_data (dwr_data),
-    .rd_en   (~data_csb1[7]),
-    .rd_addr (data_addr1),
-    .rd_data (data_dout1[224 +: 32])
+    .wr_en       (dwr_en[7]),
+    .wr_addr     (dwr_addr),
+    .wr_data     (dwr_data),
+    .rd_en       (~data_csb1[7]),
+    .rd_addr     (data_addr1),
+    .rd_data     (data_dout1[224 +: 32])
   );
   sram_1024x8 u_tag (
-    .clk     (core_clk),
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_int),
     .test_enable (test_enable),
-    .wr_en   (twr_en),
-    .wr_addr (twr_addr),
-    .wr_data (twr_data),
-    .rd_en   (~tag_csb1),
-    .rd_addr (tag_addr1),
-    .rd_data (tag_dout1)
+    .wr_en       (twr_en),
+    .wr_addr     (twr_addr),
+    .wr_data     (twr_data),
+    .rd_en       (~tag_csb1),
+    .rd_addr     (tag_addr1),
+    .rd_data     (tag_dout1)
   );
 
   // ------------------------------------------------------------------

@@ -161,9 +161,7 @@ module rd_path (
     );
 
     always_ff @(posedge capture_clk) begin
-      if (capture) begin
-        capture_r <= {data_dout1[(2*p)*32 +: 32], data_dout1[(2*p+1)*32 +: 32]};
-      end
+      capture_r <= {data_dout1[(2*p)*32 +: 32], data_dout1[(2*p+1)*32 +: 32]};
     end
 
     assign capture_q[p] = capture_r;

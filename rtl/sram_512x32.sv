@@ -4,6 +4,7 @@
 
 module sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_enable,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
@@ -17,23 +18,38 @@ module sram_512x32 (
   logic        rd_csb;
   logic        wr_clk;
   logic        rd_clk;
+  logic        wr_last_q;
+  logic        rd_last_q;
   logic [31:0] port0_unused;
 
   assign wr_csb = ~wr_en;
   assign rd_csb = ~rd_en;
 
-  // Each port is clocked only in the cycles in which it is selected, by
-  // the same registered select that drives its chip select.
+  // Each port is clocked in the cycles in which it is selected and in the
+  // cycle after, by the same registered select that drives its chip select.
+  // The macro registers its chip select on the clock edge and keeps its word
+  // line and sense enable on while the clock is low, so every access needs a
+  // deselected edge after it, and reset clocks every port deselected.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_last_q <= 1'b1;
+      rd_last_q <= 1'b1;
+    end else begin
+      wr_last_q <= wr_en;
+      rd_last_q <= rd_en;
+    end
+  end
+
   clock_gate u_wr_gate (
     .clk         (clk),
-    .enable      (wr_en),
+    .enable      (wr_en | wr_last_q),
     .test_enable (test_enable),
     .gclk        (wr_clk)
   );
 
   clock_gate u_rd_gate (
     .clk         (clk),
-    .enable      (rd_en),
+    .enable      (rd_en | rd_last_q),
     .test_enable (test_enable),
     .gclk        (rd_clk)
   );
