@@ -10,7 +10,7 @@ BUILD   := build
 all: synth place
 
 help:
-	@echo "targets: synth place ci-flow equiv-flow cts route final gds views clock-check own-checks bench model formal formal-cases room-hold room-hold-cases signoff"
+	@echo "targets: synth place ci-flow equiv-flow cts route final gds views clock-check own-checks bench model formal formal-cases room-hold room-hold-cases gates gates-cases signoff"
 
 # kit and flow roots, unless the environment gives them
 FLOW_HOME ?= /opt/orfs/flow
@@ -34,6 +34,9 @@ include tools/tools.mk
 
 # room flag age at every arbiter selection
 -include tests/room_hold/room_hold.mk
+
+# clock gates of the SRAM ports and the credit table
+-include tests/gates/gates.mk
 
 # ECO revision: SPI-4.2 pins on the north edge
 -include eco/eco.mk
