@@ -11,8 +11,10 @@ architecture plan, with its severity, the fix or the reason for none, and the
 testbench run or project script that covers it. Rows DR-1 to DR-10 come from
 the design review of the plan, and rows DR-11 to DR-15 from a second reading of
 the credit, polling and reset cases. Row DR-16 is an architecture change that
-the testbench found after the RTL was written, and rows DR-17 to DR-26 come
-from a review of the ECO plan against the requirements. Cycles in the failing cases are
+the testbench found after the RTL was written, rows DR-17 to DR-26 come
+from a review of the ECO plan against the requirements, and rows DR-27 to
+DR-34 from a review of the clock gates of release 1.1 against the
+requirements and the power section of the specification. Cycles in the failing cases are
 core cycles counted from the DIP-2 slot in the status input register, and
 ingress cycles where the case is on the ingress bus.
 
@@ -198,4 +200,57 @@ ingress cycles where the case is on the ingress bus.
 |       | SRAM placement, and its test base    |          | fails the disturbance check.             |                        |
 |       | had no macro, so that comparison was |          |                                          |                        |
 |       | never seen to fail.                  |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-27 | A port whose gate passes only its    | high     | Each gate also opens in the cycle after  | make gates and         |
+|       | selected edges stays selected inside |          | a selected one, by a register of the     | gates-cases (trailing  |
+|       | the macro, which registers csb at    |          | select that is reset to 1, so each       | edge case)             |
+|       | the edge and drives its word line,   |          | access ends with a deselected edge and   |                        |
+|       | write driver and sense enable in the |          | every port is clocked deselected in      |                        |
+|       | low clock phase while that register  |          | reset. This costs 18 flops and about 2   |                        |
+|       | holds 0. In the workload, 687 writes |          | mW of SRAM clock power.                  |                        |
+|       | went into a row held open by a       |          |                                          |                        |
+|       | stopped read port, and 391 reads hit |          |                                          |                        |
+|       | the word that a stopped write port   |          |                                          |                        |
+|       | still drove.                         |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-28 | The power section claimed that no    | medium   | The section is rewritten for the late    | run power_01           |
+|       | port is clocked in reset and that    |          | select, the held-data claim is dropped   |                        |
+|       | the macros hold read data while      |          | since nothing uses it, and the figure is |                        |
+|       | stopped, cited a run that did not    |          | marked as an estimate and measured in    |                        |
+|       | exist yet, and did not mark the      |          | run power_01.                            |                        |
+|       | figure as an estimate on             |          |                                          |                        |
+|       | typical-only SRAM views.             |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-29 | Hold, setup, insertion and skew on   | low      | Measured on the routed layout of         | run power_01, make     |
+|       | the new gate paths were unmeasured.  |          | power_01 by the sign-off's slack and     | clock-check            |
+|       | The SRAM pins stand one sdlclkp_4    |          | clocks checks and the project's clock    |                        |
+|       | later, and the register gates are    |          | check, every figure within its limit.    |                        |
+|       | clocked about 0.7 ns before their    |          |                                          |                        |
+|       | flops at ss.                         |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-30 | The credit table's group enable must | none     | It does. The gated groups match an       | make gates and         |
+|       | cover every load: reset, clear,      |          | ungated reference in every cycle, over   | gates-cases (no charge |
+|       | commit and charge.                   |          | every channel, clears, a mid-run reset   | and no reset cases)    |
+|       |                                      |          | and a random start.                      |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-31 | The read capture registers kept      | low      | The enable is removed, and with it 256   | sign-off equiv and     |
+|       | their enable inside the gated block, |          | multiplexers.                            | bench                  |
+|       | which the gate already gives.        |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-32 | Synthesis warns of power-up x at 16  | low      | No change. The pins are read only after  | make reset-x           |
+|       | SRAM pins, traced to the unreset     |          | reset, and the four-state reset check    |                        |
+|       | act_ch_q, which the release 1.0      |          | passes on the RTL and the netlist.       |                        |
+|       | synthesis did not report.            |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-33 | test_mode holds every gate open in   | low      | No change. It is the register file's     | README, known          |
+|       | capture mode as well as in shift, so |          | convention, and the test enable stays    | weaknesses             |
+|       | a stuck-at fault on an enable cannot |          | scan_en or test_mode. It is listed as a  |                        |
+|       | be tested.                           |          | known weakness.                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-34 | The credit table's load term of one  | low      | The mutant survives the sign-off's draw  | make gates-cases       |
+|       | channel inverted changes only a      |          | (survivor 8). A unit test of the table   | (one-channel load      |
+|       | commit that touches that channel and |          | commits to each channel alone and        | case)                  |
+|       | none of the other three of its       |          | catches it, outside the sign-off's       |                        |
+|       | group, and the locked bench has no   |          | count.                                   |                        |
+|       | such commit.                         |          |                                          |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+

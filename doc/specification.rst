@@ -558,7 +558,9 @@ The block must draw at most 125 mW on the workload run at tt_025C_1v80, with
 every SRAM counted at its fixed 8 mW (the same figure that the IR-drop
 analysis takes) plus the internal power that its Liberty view gives on its
 clock pins. The figure is measured on the routed netlist with extracted
-parasitics, on the activity of the workload run of the testbench.
+parasitics, on the activity of the workload run of the testbench. The SRAMs
+have only a typical Liberty view, which charges a fixed energy for each
+clock edge, so the figure is an estimate.
 
 Release 1.0 drew 149.9 mW in that run, split as follows.
 
@@ -584,16 +586,21 @@ SRAM port gates
 
 Each port of every macro has a clock gate in its wrapper, enabled by the
 same registered select that drives the port's chip select (``dwr_en``,
-``twr_en``, ``csb_q`` of the read path and the tag read enable). A port
-therefore sees a clock edge only in a cycle in which it is selected, and a
-port that is not selected keeps its state, exactly as with its chip select
-high. The select is a register output, so the enable reaches the gate one
-full cycle before the edge that it passes, and no path of more than one
-cycle is added. The macros give read data after the falling edge of the read
-cycle and hold it while their clock is stopped, so the capture at the next
-rising edge is unchanged. The selects are cleared by their own resets, so no
-SRAM port is clocked in reset. In shift and capture mode the test enable
-opens every gate.
+``twr_en``, ``csb_q`` of the read path and the tag read enable), or by that
+select one cycle late. The macro registers its chip select at the rising
+edge and drives its word line, write driver and sense enable from the
+inverted clock while that register holds the port selected. A port whose
+clock stopped low right after a selected edge would therefore keep its word
+line on. Each access is followed by one deselected edge, which clears the
+macro's select register, and the late select is reset to 1, so every port is
+clocked deselected throughout reset and starts from a known state. A port
+thus sees an edge in each selected cycle and in the cycle after it.
+
+The select and the late select are register outputs, so the enable reaches
+the gate one full cycle before the edge that it passes, and no path of more
+than one cycle is added. Read data leaves the macro after the falling edge
+of the read cycle and is captured at the next rising edge, as before. In
+shift and capture mode the test enable opens every gate.
 
 Register gates
 --------------
@@ -606,7 +613,8 @@ of the tree. The gated groups are listed below.
 Group                            Flops    Gates  Enable
 ===============================  =======  =====  ====================================
 Register file, 16 entries        1,868    20     a ring write to the group, or reset
-SRAM ports                       macros   18     the port's registered select
+SRAM ports                       macros   18     the port's registered select, or
+                                                 that select one cycle late
 Credit table, four channels      400      13     a commit that touches one of the
                                                  four, a charge to one of them, a
                                                  credit clear, or reset
@@ -974,8 +982,9 @@ The clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells whose test enable is
 per-channel or calendar registers (20 gates at 64 channels), each enabled by a
 write to its group and also during reset, so that the synchronous reset reaches
 the gated flops. The credit table's gates open in reset for the same reason.
-The SRAM ports and the read capture registers have no reset, and their gates
-follow their selects alone. The other settings and the counters are not
+The SRAM port gates open throughout reset through their late selects. The
+read capture registers have no reset, and their gates follow their selects
+alone. The other settings and the counters are not
 gated. In shift
 mode ``test_mode`` and ``scan_en`` are 1, all three clock pins carry a 20 MHz
 shift clock, and the resets are held inactive. The RTL ties ``scan_out`` to 0,
