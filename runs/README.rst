@@ -51,6 +51,9 @@ signoff_04 base         routed    +1.045        n/a           0.000  +0.046   0 
 signoff_04 ECO          ECO       +1.045        n/a           0.000  +0.093   0     0       0.516     46.18%
 signoff_05 base release routed    +1.045        n/a           0.000  +0.046   0     0       0.515     46.18%
 signoff_05 ECO release  ECO       +1.045        n/a           0.000  +0.093   0     0       0.516     46.18%
+power_01 select gates   routed    +1.891        n/a           0.000  +0.097   n/a   n/a     0.497     n/a
+power_01 array branches routed    +2.081        n/a           0.000  +0.095   n/a   n/a     n/a       n/a
+power_01 late select    routed    +1.453        n/a           0.000  +0.073   1     0       0.498     45.91%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -89,6 +92,7 @@ eco_01_north_pins.rst              ECO revision on the routed base
 verif_01_survivors_channels.rst    Better tests and proofs for mutant survivors
 signoff_04_both_revisions.rst      Whole run of both revisions from a clean checkout
 signoff_05_release.rst             Release run: SIGNOFF PASS on both revisions
+power_01_clock_gates.rst           SRAM port gates with a late select, register gates
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
