@@ -14,7 +14,10 @@ the credit, polling and reset cases. Row DR-16 is an architecture change that
 the testbench found after the RTL was written, rows DR-17 to DR-26 come
 from a review of the ECO plan against the requirements, and rows DR-27 to
 DR-34 from a review of the clock gates of release 1.1 against the
-requirements and the power section of the specification. Cycles in the failing cases are
+requirements and the power section of the specification. The gates are an
+RTL change after the freeze, made because the power check of release 1.0
+gave 149.9 mW against the goal of 125 mW, 37.6 mW of it at the clock pins
+of SRAM ports that were not selected. Cycles in the failing cases are
 core cycles counted from the DIP-2 slot in the status input register, and
 ingress cycles where the case is on the ingress bus.
 

@@ -4,7 +4,7 @@
 
 SBY           ?= sby
 FORMAL_DIR    ?= $(BUILD)/formal
-FORMAL_PROOFS := channel_index tag_limit hold_after_reset
+FORMAL_PROOFS := channel_index tag_limit hold_after_reset tag_pointer_reset offer_hold
 FORMAL_FILES  := $(wildcard tests/formal/*.sby tests/formal/*.sv)
 
 .PHONY: formal formal-cases
@@ -14,7 +14,7 @@ FORMAL_FILES  := $(wildcard tests/formal/*.sby tests/formal/*.sv)
 formal: $(RTL_FILES) $(FORMAL_FILES)
 	@mkdir -p $(FORMAL_DIR)
 	@out=$$(realpath $(FORMAL_DIR)); for proof in $(FORMAL_PROOFS); do \
-	  (cd tests/formal && $(SBY) -f --prefix $$out/$$proof $$proof.sby) > $$out/$$proof.log 2>&1; \
+	  (cd tests/formal && $(SBY) -f -j 2 --prefix $$out/$$proof $$proof.sby) > $$out/$$proof.log 2>&1; \
 	  grep 'DONE' $$out/$$proof.log; \
 	  grep -q 'DONE (PASS' $$out/$$proof.log || exit 1; \
 	  ! grep 'DONE' $$out/$$proof.log | grep -qv 'DONE (PASS' || exit 1; \
@@ -24,7 +24,9 @@ formal: $(RTL_FILES) $(FORMAL_FILES)
 # error, in the proof that its header names.
 FORMAL_CASES := channel_index_bad_poll_wrap:channel_index \
                 tag_limit_bad_blind:tag_limit \
-                hold_after_reset_bad_pav:hold_after_reset
+                hold_after_reset_bad_pav:hold_after_reset \
+                tag_pointer_reset_bad_short_reset:tag_pointer_reset \
+                offer_hold_bad_two_words:offer_hold
 
 formal-cases: $(RTL_FILES) $(FORMAL_FILES)
 	@for entry in $(FORMAL_CASES); do \
@@ -32,7 +34,7 @@ formal-cases: $(RTL_FILES) $(FORMAL_FILES)
 	  rm -rf $$copy; mkdir -p $$copy/tests; copy=$$(realpath $$copy); \
 	  cp --parents $(RTL_FILES) $$copy; cp -r tests/formal $$copy/tests; \
 	  patch -s -d $$copy -p1 < tests/cases/$$case.patch || exit 1; \
-	  (cd $$copy/tests/formal && $(SBY) -f --prefix $$copy/$$proof $$proof.sby) > $$copy/$$proof.log 2>&1; \
+	  (cd $$copy/tests/formal && $(SBY) -f -j 2 --prefix $$copy/$$proof $$proof.sby) > $$copy/$$proof.log 2>&1; \
 	  if ! grep -q 'DONE (FAIL' $$copy/$$proof.log; then \
 	    echo "$$case.patch does not fail the $$proof proof"; exit 1; fi; \
 	  echo "$$case.patch fails the $$proof proof, as it must"; \
