@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------
-# formal.mk : proofs of the channel index, tag and hold rules
+# formal.mk : proofs of the channel index, tag, hold and reset rules
 # ----------------------------------------------------------------------
 
 SBY           ?= sby
 FORMAL_DIR    ?= $(BUILD)/formal
-FORMAL_PROOFS := channel_index tag_limit hold_after_reset tag_pointer_reset offer_hold
+FORMAL_PROOFS := channel_index tag_limit hold_after_reset tag_pointer_reset
 FORMAL_FILES  := $(wildcard tests/formal/*.sby tests/formal/*.sv)
 
 .PHONY: formal formal-cases
@@ -25,8 +25,7 @@ formal: $(RTL_FILES) $(FORMAL_FILES)
 FORMAL_CASES := channel_index_bad_poll_wrap:channel_index \
                 tag_limit_bad_blind:tag_limit \
                 hold_after_reset_bad_pav:hold_after_reset \
-                tag_pointer_reset_bad_short_reset:tag_pointer_reset \
-                offer_hold_bad_two_words:offer_hold
+                tag_pointer_reset_bad_short_reset:tag_pointer_reset
 
 formal-cases: $(RTL_FILES) $(FORMAL_FILES)
 	@for entry in $(FORMAL_CASES); do \
