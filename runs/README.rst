@@ -93,6 +93,7 @@ verif_01_survivors_channels.rst    Better tests and proofs for mutant survivors
 signoff_04_both_revisions.rst      Whole run of both revisions from a clean checkout
 signoff_05_release.rst             Release run: SIGNOFF PASS on both revisions
 power_01_clock_gates.rst           SRAM port gates with a late select, register gates
+verif_02_survivors_power.rst       Survivor 99 proved, 9 and 109 listed, room flag test
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
