@@ -872,6 +872,14 @@ changes of the same closure, the check measured an insertion of 3.221 ns,
 tt and ff, with the port registers within 0.160 ns of their clock's mean.
 The sign-off's clocks check gave a clock pin slew of 121 ps at tt.
 
+With the clock gates of release 1.1 (runs power_01 and signoff_06), the
+check measured an insertion of 3.205 ns, 1.793 ns and 1.210 ns and a skew of
+0.480 ns, 0.307 ns and 0.221 ns at ss, tt and ff, counting the 18 SRAM clock
+pins behind their gates, with the port registers within 0.221 ns of their
+clock's mean (``ing_clk`` at ss). The latest sinks are registers of
+``u_burst_sched`` behind an east tap, and the sign-off's clocks check gave a
+clock pin slew of 125 ps at tt.
+
 Power grid
 ==========
 
