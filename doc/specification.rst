@@ -55,7 +55,8 @@ and their per-channel state is not built. Channel numbers are 6 bits wide
 everywhere.
 
 The planned size is about 36,000 cells, and synthesis at 50 channels gives
-35,939 (7,117 flops). The specification's ``cells`` limit of 72,000 is the
+36,131 logic cells with the clock gates of release 1.1 (7,135 flops and 55
+clock gates), against 35,939 at the first synthesis. The specification's ``cells`` limit of 72,000 is the
 ceiling of the size check and not the planned size. It is set at twice the
 plan because the synthesis settings alone move the count by about half.
 
