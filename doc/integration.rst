@@ -20,9 +20,10 @@ and meets the tighter SPI-4.2 budgets, and it keeps the outline, the clock
 tree, the SRAM placement, the power grid and every other pin of the base
 revision.
 
-The figures below come from the whole sign-off run signoff_04 of commit
-0fd1b3e (``make signoff`` from a clean checkout, both revisions), unless a
-table names another run. The hand-off sets are built by ``make views`` and
+The figures below come from the release 1.1 run signoff_07 of commit
+cd2cbb3 (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout,
+both revisions), unless a table names another run. The pin positions are
+those of run signoff_04, which release 1.1 keeps. The hand-off sets are built by ``make views`` and
 ``make eco-views`` from the routed database of each revision.
 
 Outline and pins
@@ -118,7 +119,7 @@ Pin           Clock of                         Period      Edge
 In scan shift every clock pin carries the 20 MHz shift clock.
 
 The insertion delay of each clock at each corner is given below, from the
-project's clock-tree check of run signoff_04 in functional mode, with
+project's clock-tree check of run signoff_07 in functional mode, with
 parasitics extracted by the kit's rules for each corner and without
 derates. The check counts from the input of the
 ``sky130_fd_sc_hd__clkbuf_8`` that the constraints place at every clock
@@ -128,20 +129,22 @@ unchanged, cell by cell and wire by wire, so its figures are the same.
 ============  =============  ==========  ==========  ==========  ==========
 Clock         Corner         Earliest    Latest      Mean        Skew
 ============  =============  ==========  ==========  ==========  ==========
-``core_clk``  ss_100C_1v60   2.645 ns    3.221 ns    3.017 ns    0.576 ns
-``core_clk``  tt_025C_1v80   1.477 ns    1.801 ns    1.678 ns    0.324 ns
-``core_clk``  ff_n40C_1v95   1.001 ns    1.221 ns    1.130 ns    0.220 ns
-``ing_clk``   ss_100C_1v60   1.633 ns    1.906 ns    1.743 ns    0.272 ns
-``ing_clk``   tt_025C_1v80   0.906 ns    1.039 ns    0.963 ns    0.133 ns
-``ing_clk``   ff_n40C_1v95   0.597 ns    0.672 ns    0.629 ns    0.075 ns
-``ring_clk``  ss_100C_1v60   0.756 ns    0.772 ns    0.766 ns    0.016 ns
-``ring_clk``  tt_025C_1v80   0.421 ns    0.431 ns    0.428 ns    0.010 ns
-``ring_clk``  ff_n40C_1v95   0.283 ns    0.290 ns    0.288 ns    0.007 ns
+``core_clk``  ss_100C_1v60   2.725 ns    3.205 ns    2.975 ns    0.480 ns
+``core_clk``  tt_025C_1v80   1.486 ns    1.793 ns    1.652 ns    0.307 ns
+``core_clk``  ff_n40C_1v95   0.990 ns    1.210 ns    1.111 ns    0.221 ns
+``ing_clk``   ss_100C_1v60   1.707 ns    2.067 ns    1.838 ns    0.360 ns
+``ing_clk``   tt_025C_1v80   0.939 ns    1.116 ns    1.011 ns    0.177 ns
+``ing_clk``   ff_n40C_1v95   0.612 ns    0.730 ns    0.665 ns    0.118 ns
+``ring_clk``  ss_100C_1v60   0.895 ns    0.910 ns    0.903 ns    0.014 ns
+``ring_clk``  tt_025C_1v80   0.503 ns    0.513 ns    0.508 ns    0.009 ns
+``ring_clk``  ff_n40C_1v95   0.337 ns    0.343 ns    0.340 ns    0.007 ns
 ============  =============  ==========  ==========  ==========  ==========
 
 The ``core_clk`` insertion and skew lie within the specification's 3.5 ns
-and 0.7 ns at every corner. The port registers lie within 0.160 ns of their
-clock's mean at every corner (``ing_clk`` at ss, +0.160 ns).
+and 0.7 ns at every corner. The port registers lie within 0.221 ns of their
+clock's mean at every corner (``ing_clk`` at ss, +0.221 ns). The SRAM clock
+pins are behind the clock gates of their ports and are counted among the
+sinks.
 
 The timing views carry the same trees from the pin, as minimum and maximum
 clock tree paths. They leave out the ``clkbuf_8`` of the constraints, whose
@@ -199,14 +202,14 @@ Net       Stubs                        Centres (um)                       Pitch
 ========  ===========================  =================================  ===========
 
 The SRAMs take their ``vccd1`` and ``vssd1`` from the same nets inside the
-block. The static IR drop measured by run signoff_04, with each SRAM taken at
-8 mW and ideal supplies at the stubs of each net, is 0.42 % of the supply on
-``VPWR`` and 0.41 % on ``VGND`` at the worst point (at ``u_data_5``),
+block. The static IR drop measured by run signoff_07, with each SRAM taken at
+8 mW and ideal supplies at the stubs of each net, is 0.33 % of the supply on
+``VPWR`` and 0.32 % on ``VGND`` at the worst point (at ``u_data_5``),
 against the specification's 3 %. The drop of the chip's grid up to the stubs
 adds to the block's own, so the top must keep its share within the chip's
-budget. The same run measured 149.9 mW at tt on the sustained workload. Both
-figures rest on the SRAMs' typical view and a fixed macro power, so they are
-estimates.
+budget. The same run measured 115.4 mW at tt on the sustained workload
+(149.9 mW at release 1.0, before the SRAM port gates). Both figures rest on
+the SRAMs' typical view and a fixed macro power, so they are estimates.
 
 Resets
 ======
@@ -245,13 +248,13 @@ Test
 Every flop is a scan flop, and the chains are stitched by location in the
 layout. Each chain holds flops of one clock domain only and never ends on the
 first stage of a synchronizer. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. The chains of run signoff_04 are listed below.
+``scan_out[k]``. The chains of run signoff_07 are listed below.
 
 ===========  ============  ==============
 Chains       Clock         Flops a chain
 ===========  ============  ==============
-0 to 7       ``core_clk``  644
-8            ``core_clk``  645
+0 to 7       ``core_clk``  646
+8            ``core_clk``  647
 9            ``ing_clk``   628
 10           ``ing_clk``   629
 11           ``ring_clk``  63
@@ -324,7 +327,7 @@ View checks
 ===========
 
 ``make views`` checks every view it builds, and fails when one of them
-fails. The checks on the views of run signoff_04 gave the results below.
+fails. The checks on the views of run signoff_07 gave the results below.
 
 =====================================================  ============================  ============================
 Check                                                  Base revision                 ECO revision
@@ -332,9 +335,9 @@ Check                                                  Base revision            
 abstract read back, class BLOCK, power and ground      pass                          pass
 every pin of the abstract in each model, and no other  pass, 168 pins                pass, 168 pins
 netlist, SPEF and SDC read together, each mode         pass                          pass
-``core_clk`` to ``spi_tdat[0]``, view against layout   ss 4.4910 / 4.4894 ns,        ss 4.5874 / 4.5872 ns,
-                                                       tt 2.4351 / 2.4341 ns,        tt 2.4800 / 2.4794 ns
-                                                       ff 1.6148 / 1.6127 ns         ff 1.6439 / 1.6423 ns
+``core_clk`` to ``spi_tdat[0]``, view against layout   ss 4.4853 / 4.4845 ns,        ss 4.6322 / 4.6311 ns,
+                                                       tt 2.4431 / 2.4430 ns,        tt 2.5088 / 2.5085 ns
+                                                       ff 1.6235 / 1.6220 ns         ff 1.6655 / 1.6640 ns
 clock-to-output falls from ss to tt to ff              pass                          pass
 =====================================================  ============================  ============================
 

@@ -54,6 +54,10 @@ signoff_05 ECO release  ECO       +1.045        n/a           0.000  +0.093   0 
 power_01 select gates   routed    +1.891        n/a           0.000  +0.097   n/a   n/a     0.497     n/a
 power_01 array branches routed    +2.081        n/a           0.000  +0.095   n/a   n/a     n/a       n/a
 power_01 late select    routed    +1.453        n/a           0.000  +0.073   1     0       0.498     45.91%
+signoff_06 base         routed    +1.451        n/a           0.000  +0.079   1     0       0.498     45.91%
+signoff_06 ECO          ECO       +1.450        n/a           0.000  +0.079   1     0       0.498     45.91%
+signoff_07 base release routed    +1.451        n/a           0.000  +0.079   1     0       0.498     45.91%
+signoff_07 ECO release  ECO       +1.450        n/a           0.000  +0.079   1     0       0.498     45.91%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -94,10 +98,13 @@ signoff_04_both_revisions.rst      Whole run of both revisions from a clean chec
 signoff_05_release.rst             Release run: SIGNOFF PASS on both revisions
 power_01_clock_gates.rst           SRAM port gates with a late select, register gates
 verif_02_survivors_power.rst       Survivor 99 proved, 9 and 109 listed, room flag test
+signoff_07_release.rst             Release 1.1: whole run and release run, both PASS
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
 placement, route_02_final_layout.png the routed layout of route_02,
 signoff_03_layout.png the layout of the whole run from a clean checkout at
-the old outline, and signoff_04_layout.png and signoff_04_eco_layout.png
-the base and ECO layouts of the whole run signoff_04.
+the old outline, signoff_04_layout.png and signoff_04_eco_layout.png
+the base and ECO layouts of the whole run signoff_04, and
+signoff_07_layout.png and signoff_07_eco_layout.png those of the release
+1.1 run.
