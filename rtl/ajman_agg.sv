@@ -110,6 +110,38 @@ module ajman_agg #(
   );
 
   // ------------------------------------------------------------------
+  // Core reset stages
+  // ------------------------------------------------------------------
+
+  // The synchronized core reset reaches each core unit through a flop of
+  // its own, so that no single net spans the core in one cycle. Every unit
+  // enters and leaves reset in the same cycle, one cycle after the
+  // synchronizer and together with core_in_reset.
+  logic       rst_n_fifo_read;
+  logic       rst_n_fifo_mgr;
+  logic [8:0] rst_n_sram;
+  logic       rst_n_stat;
+  logic       rst_n_credit;
+  logic       rst_n_sched;
+  logic       rst_n_read;
+  logic       rst_n_framer;
+  logic       rst_n_reg_cdc;
+  logic       rst_n_reg_file;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_fifo_read <= core_rst_n_int;
+    rst_n_fifo_mgr  <= core_rst_n_int;
+    rst_n_sram      <= {9{core_rst_n_int}};
+    rst_n_stat      <= core_rst_n_int;
+    rst_n_credit    <= core_rst_n_int;
+    rst_n_sched     <= core_rst_n_int;
+    rst_n_read      <= core_rst_n_int;
+    rst_n_framer    <= core_rst_n_int;
+    rst_n_reg_cdc   <= core_rst_n_int;
+    rst_n_reg_file  <= core_rst_n_int;
+  end
+
+  // ------------------------------------------------------------------
   // Ingress
   // ------------------------------------------------------------------
 
@@ -181,6 +213,7 @@ module ajman_agg #(
   logic        fifo_valid;
   logic [31:0] fifo_data;
   logic [5:0]  fifo_ch;
+  logic [63:0] fifo_ch_onehot;
   logic        fifo_sop;
   logic        fifo_eop;
   logic [1:0]  fifo_mod;
@@ -204,12 +237,13 @@ module ajman_agg #(
     .wr_nosel         (word_nosel),
     .wr_high          (fifo_high),
     .rd_clk           (core_clk),
-    .rd_rst_n         (core_rst_n_int),
+    .rd_rst_n         (rst_n_fifo_read),
     .rd_ing_rst_seen  (core_sees_ing_rst),
     .rd_stall         (fifo_stall),
     .rd_valid         (fifo_valid),
     .rd_data          (fifo_data),
     .rd_ch            (fifo_ch),
+    .rd_ch_onehot     (fifo_ch_onehot),
     .rd_sop           (fifo_sop),
     .rd_eop           (fifo_eop),
     .rd_mod           (fifo_mod),
@@ -244,38 +278,39 @@ module ajman_agg #(
   fifo_mgr #(
     .CHANNELS (CHANNELS)
   ) u_fifo_mgr (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n_int),
-    .fifo_valid   (fifo_valid),
-    .fifo_data    (fifo_data),
-    .fifo_ch      (fifo_ch),
-    .fifo_sop     (fifo_sop),
-    .fifo_eop     (fifo_eop),
-    .fifo_mod     (fifo_mod),
-    .fifo_err     (fifo_err),
-    .fifo_perr    (fifo_perr),
-    .fifo_nosel   (fifo_nosel),
-    .fifo_stall   (fifo_stall),
-    .ing_rst_seen (core_sees_ing_rst),
-    .rd_all       (rd_all),
-    .tag_rd_all   (tag_rd_all),
-    .wm_all       (wm_all),
-    .wr_all       (wr_all),
-    .tag_wr_all   (tag_wr_all),
-    .room_all     (room_core),
-    .dwr_en       (dwr_en),
-    .dwr_addr     (dwr_addr),
-    .dwr_data     (dwr_data),
-    .twr_en       (twr_en),
-    .twr_addr     (twr_addr),
-    .twr_data     (twr_data),
-    .tag_ev_valid (tag_ev_valid),
-    .tag_ev_ch    (tag_ev_ch),
-    .tag_ev_byte  (tag_ev_byte),
-    .ev_parity    (ev_parity),
-    .ev_errpkt    (ev_errpkt),
-    .ev_overflow  (ev_overflow),
-    .ev_proto     (ev_proto)
+    .clk            (core_clk),
+    .rst_n          (rst_n_fifo_mgr),
+    .fifo_valid     (fifo_valid),
+    .fifo_data      (fifo_data),
+    .fifo_ch        (fifo_ch),
+    .fifo_ch_onehot (fifo_ch_onehot[CHANNELS-1:0]),
+    .fifo_sop       (fifo_sop),
+    .fifo_eop       (fifo_eop),
+    .fifo_mod       (fifo_mod),
+    .fifo_err       (fifo_err),
+    .fifo_perr      (fifo_perr),
+    .fifo_nosel     (fifo_nosel),
+    .fifo_stall     (fifo_stall),
+    .ing_rst_seen   (core_sees_ing_rst),
+    .rd_all         (rd_all),
+    .tag_rd_all     (tag_rd_all),
+    .wm_all         (wm_all),
+    .wr_all         (wr_all),
+    .tag_wr_all     (tag_wr_all),
+    .room_all       (room_core),
+    .dwr_en         (dwr_en),
+    .dwr_addr       (dwr_addr),
+    .dwr_data       (dwr_data),
+    .twr_en         (twr_en),
+    .twr_addr       (twr_addr),
+    .twr_data       (twr_data),
+    .tag_ev_valid   (tag_ev_valid),
+    .tag_ev_ch      (tag_ev_ch),
+    .tag_ev_byte    (tag_ev_byte),
+    .ev_parity      (ev_parity),
+    .ev_errpkt      (ev_errpkt),
+    .ev_overflow    (ev_overflow),
+    .ev_proto       (ev_proto)
   );
 
   // ------------------------------------------------------------------
@@ -291,7 +326,7 @@ module ajman_agg #(
   logic [7:0]   tag_dout1;
   sram_512x32 u_data_0 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_int),
+    .rst_n       (rst_n_sram[0]),
     .test_enable (test_enable),
     .wr_en       (dwr_en[0]),
     .wr_addr     (dwr_addr),
@@ -302,7 +337,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_1 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_int),
+    .rst_n       (rst_n_sram[1]),
     .test_enable (test_enable),
     .wr_en       (dwr_en[1]),
     .wr_addr     (dwr_addr),
@@ -313,7 +348,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_2 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_int),
+    .rst_n       (rst_n_sram[2]),
     .test_enable (test_enable),
     .wr_en       (dwr_en[2]),
     .wr_addr     (dwr_addr),
@@ -324,7 +359,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_3 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_int),
+    .rst_n       (rst_n_sram[3]),
     .test_enable (test_enable),
     .wr_en       (dwr_en[3]),
     .wr_addr     (dwr_addr),
@@ -335,7 +370,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_4 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_int),
+    .rst_n       (rst_n_sram[4]),
     .test_enable (test_enable),
     .wr_en       (dwr_en[4]),
     .wr_addr     (dwr_addr),
@@ -346,7 +381,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_5 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_int),
+    .rst_n       (rst_n_sram[5]),
     .test_enable (test_enable),
     .wr_en       (dwr_en[5]),
     .wr_addr     (dwr_addr),
@@ -357,7 +392,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_6 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_int),
+    .rst_n       (rst_n_sram[6]),
     .test_enable (test_enable),
     .wr_en       (dwr_en[6]),
     .wr_addr     (dwr_addr),
@@ -368,7 +403,7 @@ module ajman_agg #(
   );
   sram_512x32 u_data_7 (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_int),
+    .rst_n       (rst_n_sram[7]),
     .test_enable (test_enable),
     .wr_en       (dwr_en[7]),
     .wr_addr     (dwr_addr),
@@ -379,7 +414,7 @@ module ajman_agg #(
   );
   sram_1024x8 u_tag (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_int),
+    .rst_n       (rst_n_sram[8]),
     .test_enable (test_enable),
     .wr_en       (twr_en),
     .wr_addr     (twr_addr),
@@ -419,7 +454,7 @@ module ajman_agg #(
     .CHANNELS (CHANNELS)
   ) u_stat_rx (
     .clk               (core_clk),
-    .rst_n             (core_rst_n_int),
+    .rst_n             (rst_n_stat),
     .spi_tstat         (spi_tstat),
     .cal_all           (cal_all),
     .cal_len           (cal_len),
@@ -441,7 +476,7 @@ module ajman_agg #(
     .CHANNELS (CHANNELS)
   ) u_credit_tbl (
     .clk               (core_clk),
-    .rst_n             (core_rst_n_int),
+    .rst_n             (rst_n_credit),
     .test_enable       (test_enable),
     .commit            (commit),
     .commit_touched    (commit_touched),
@@ -476,7 +511,7 @@ module ajman_agg #(
     .CHANNELS (CHANNELS)
   ) u_burst_sched (
     .clk            (core_clk),
-    .rst_n          (core_rst_n_int),
+    .rst_n          (rst_n_sched),
     .wr_all         (wr_all),
     .tag_wr_all     (tag_wr_all),
     .tag_ev_valid   (tag_ev_valid),
@@ -529,7 +564,7 @@ module ajman_agg #(
 
   rd_path u_rd_path (
     .clk            (core_clk),
-    .rst_n          (core_rst_n_int),
+    .rst_n          (rst_n_read),
     .test_enable    (test_enable),
     .tok_valid      (tok_valid),
     .tok_type       (tok_type),
@@ -567,7 +602,7 @@ module ajman_agg #(
 
   tx_framer u_tx_framer (
     .clk           (core_clk),
-    .rst_n         (core_rst_n_int),
+    .rst_n         (rst_n_framer),
     .f_tok_valid   (f_tok_valid),
     .f_tok_type    (f_tok_type),
     .f_tok_ch      (f_tok_ch),
@@ -626,7 +661,7 @@ module ajman_agg #(
     .busy       (ring_busy),
     .read_data  (ring_read_data),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n_int),
+    .core_rst_n (rst_n_reg_cdc),
     .acc_valid  (acc_valid),
     .acc_we     (acc_we),
     .acc_addr   (acc_addr),
@@ -638,7 +673,7 @@ module ajman_agg #(
     .CHANNELS (CHANNELS)
   ) u_reg_file (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_int),
+    .rst_n       (rst_n_reg_file),
     .test_enable (test_enable),
     .acc_valid   (acc_valid),
     .acc_we      (acc_we),

@@ -104,6 +104,7 @@ module burst_sched #(
 
   logic         active_q;
   logic [5:0]   act_ch_q;
+  logic [CHANNELS-1:0] act_onehot_q;
   logic [6:0]   act_rd_q;
   logic [4:0]   act_tag_rd_q;
   logic         row2_q;
@@ -122,6 +123,7 @@ module burst_sched #(
 
   logic         offer_valid_q;
   logic [5:0]   offer_ch_q;
+  logic [CHANNELS-1:0] offer_onehot_q;
   logic         offer_fresh_q;
   logic [5:0]   rr_ptr_q;
   logic         stale_q;
@@ -133,6 +135,7 @@ module burst_sched #(
   // row events, applied to the per-channel state one cycle after the decision
   logic         ev_valid_q;
   logic [5:0]   ev_ch_q;
+  logic [CHANNELS-1:0] ev_onehot_q;
   logic [6:0]   ev_rd_q;
   logic [6:0]   ev_old_rd_q;
   logic         ev_charge_q;
@@ -140,7 +143,7 @@ module burst_sched #(
   logic         ev_sop_q;
   logic [4:0]   ev_tag_rd_q;
   logic         evd_valid_q;
-  logic [5:0]   evd_ch_q;
+  logic [CHANNELS-1:0] evd_onehot_q;
   logic [6:0]   evd_old_rd_q;
 
   logic         trd_en_q;
@@ -180,8 +183,8 @@ module burst_sched #(
       tags_used[c]   = tag_wr_all[c*5 +: 5] - tag_rd_q[c];
       credit_nz[c]   = credit_all[c*8 +: 8] != 8'd0;
       has_data[c]    = (tags_used[c] == 5'd0 || head_valid_q[c]) && (fill[c] >= 7'd4 || tags_used[c] != 5'd0);
-      masked[c]      = (active_q && act_ch_q == 6'(c)) || (ev_valid_q && ev_ch_q == 6'(c));
-      consume_now[c] = ev_valid_q && ev_consume_q && ev_ch_q == 6'(c);
+      masked[c]      = (active_q && act_onehot_q[c]) || (ev_valid_q && ev_onehot_q[c]);
+      consume_now[c] = ev_valid_q && ev_consume_q && ev_onehot_q[c];
       write_through[c] = tag_ev_valid && tag_ev_ch == 6'(c) &&
                          (tags_used[c] == 5'd0 || (tags_used[c] == 5'd1 && consume_now[c]));
     end
@@ -192,15 +195,13 @@ module burst_sched #(
   // ----------------------------------------------------------------------
 
   // Lowest set bit of requests at or after the pointer, else lowest set bit
-  function automatic logic [6:0] round_robin(
+  function automatic logic [CHANNELS-1:0] round_robin(
     input logic [CHANNELS-1:0] requests,
     input logic [5:0]          pointer
   );
     logic [CHANNELS-1:0] upper;
     logic [CHANNELS-1:0] pool;
     logic [CHANNELS-1:0] seen;
-    logic [CHANNELS-1:0] first;
-    logic [5:0]          index;
 
     for (int c = 0; c < CHANNELS; c++) begin
       upper[c] = requests[c] && (6'(c) >= pointer);
@@ -212,30 +213,39 @@ module burst_sched #(
     for (int step = 1; step < CHANNELS; step = step * 2) begin
       seen = seen | (seen << step);
     end
-    first = pool & ~(seen << 1);
+    return pool & ~(seen << 1);
+  endfunction
+
+  function automatic logic [5:0] encode(input logic [CHANNELS-1:0] onehot);
+    logic [5:0] index;
 
     index = 6'd0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (first[c]) begin
+      if (onehot[c]) begin
         index = index | 6'(c);
       end
     end
-    return {requests != '0, index};
+    return index;
   endfunction
 
   logic [CHANNELS-1:0] fresh_elig;
   logic                fresh_elig_any;
-  logic [6:0]          pick_fresh;
-  logic [6:0]          pick_any;
-  logic [6:0]          pick;
+  logic [CHANNELS-1:0] pick_fresh;
+  logic [CHANNELS-1:0] pick_any;
+  logic                pick_valid;
+  logic [CHANNELS-1:0] pick_onehot;
 
   // Both picks run side by side. The fresh one wins when it has a request.
+  // The offer is held one-hot as well as by number, and names channel 0
+  // when there is no request.
   always_comb begin
     fresh_elig     = elig_q & fresh_pending_q;
     fresh_elig_any = fresh_elig != '0;
     pick_fresh     = round_robin(fresh_elig, rr_ptr_q);
     pick_any       = round_robin(elig_q, rr_ptr_q);
-    pick           = fresh_elig_any ? pick_fresh : pick_any;
+    pick_valid     = elig_q != '0;
+    pick_onehot    = fresh_elig_any ? pick_fresh : pick_any;
+    pick_onehot[0] = pick_onehot[0] | !pick_valid;
   end
 
   // ----------------------------------------------------------------------
@@ -243,25 +253,77 @@ module burst_sched #(
   // ----------------------------------------------------------------------
 
   logic [6:0]   act_base;
-  logic [6:0]   offer_rd;
+  logic [6:0]   act_wr;
+  logic [4:0]   act_used;
+  logic         act_head_valid;
+  logic [7:0]   act_head;
   logic         act_through;
+  logic         act_credit_nz;
+  logic         act_fresh_bit;
+  logic [6:0]   offer_rd;
+  logic [6:0]   offer_wr;
+  logic [4:0]   offer_used;
+  logic [4:0]   offer_tag_rd;
+  logic         offer_head_valid;
+  logic [7:0]   offer_head;
   logic         offer_through;
+  logic         offer_credit_nz;
+  logic         offer_has_data;
+  logic         offer_sop_next;
+  logic         offer_in_event;
   block_check_t act_check;
   block_check_t offer_check;
+
+  // Per-channel values of the active and the offered channel, selected by
+  // their one-hot registers
+  always_comb begin
+    act_wr           = '0;
+    act_used         = '0;
+    act_head_valid   = 1'b0;
+    act_head         = '0;
+    act_through      = 1'b0;
+    act_credit_nz    = 1'b0;
+    act_fresh_bit    = 1'b0;
+    offer_rd         = '0;
+    offer_wr         = '0;
+    offer_used       = '0;
+    offer_tag_rd     = '0;
+    offer_head_valid = 1'b0;
+    offer_head       = '0;
+    offer_through    = 1'b0;
+    offer_credit_nz  = 1'b0;
+    offer_has_data   = 1'b0;
+    offer_sop_next   = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      act_wr           = act_wr           | ({7{act_onehot_q[c]}} & wr_all[c*7 +: 7]);
+      act_used         = act_used         | ({5{act_onehot_q[c]}} & tags_used[c]);
+      act_head_valid   = act_head_valid   | (act_onehot_q[c] & head_valid_q[c]);
+      act_head         = act_head         | ({8{act_onehot_q[c]}} & head_q[c]);
+      act_through      = act_through      | (act_onehot_q[c] & write_through[c]);
+      act_credit_nz    = act_credit_nz    | (act_onehot_q[c] & credit_nz[c]);
+      act_fresh_bit    = act_fresh_bit    | (act_onehot_q[c] & fresh[c]);
+      offer_rd         = offer_rd         | ({7{offer_onehot_q[c]}} & rd_q[c]);
+      offer_wr         = offer_wr         | ({7{offer_onehot_q[c]}} & wr_all[c*7 +: 7]);
+      offer_used       = offer_used       | ({5{offer_onehot_q[c]}} & tags_used[c]);
+      offer_tag_rd     = offer_tag_rd     | ({5{offer_onehot_q[c]}} & tag_rd_q[c]);
+      offer_head_valid = offer_head_valid | (offer_onehot_q[c] & head_valid_q[c]);
+      offer_head       = offer_head       | ({8{offer_onehot_q[c]}} & head_q[c]);
+      offer_through    = offer_through    | (offer_onehot_q[c] & write_through[c]);
+      offer_credit_nz  = offer_credit_nz  | (offer_onehot_q[c] & credit_nz[c]);
+      offer_has_data   = offer_has_data   | (offer_onehot_q[c] & has_data_q[c]);
+      offer_sop_next   = offer_sop_next   | (offer_onehot_q[c] & sop_next_q[c]);
+    end
+    offer_in_event = ev_valid_q && ((ev_onehot_q & offer_onehot_q) != '0);
+  end
 
   // The tag being written through is taken at once, because the write pointer
   // can already cover the word that it ends.
   always_comb begin
-    act_base      = row2_q ? act_rd_q + 7'd2 : act_rd_q;
-    offer_rd      = rd_q[offer_ch_q];
-    act_through   = write_through[act_ch_q];
-    offer_through = write_through[offer_ch_q];
-    act_check     = check_block(wr_all[act_ch_q*7 +: 7], act_base, tags_used[act_ch_q],
-                                head_valid_q[act_ch_q] || act_through,
-                                act_through ? tag_ev_byte : head_q[act_ch_q]);
-    offer_check   = check_block(wr_all[offer_ch_q*7 +: 7], offer_rd, tags_used[offer_ch_q],
-                                head_valid_q[offer_ch_q] || offer_through,
-                                offer_through ? tag_ev_byte : head_q[offer_ch_q]);
+    act_base    = row2_q ? act_rd_q + 7'd2 : act_rd_q;
+    act_check   = check_block(act_wr, act_base, act_used, act_head_valid || act_through,
+                              act_through ? tag_ev_byte : act_head);
+    offer_check = check_block(offer_wr, offer_rd, offer_used, offer_head_valid || offer_through,
+                              offer_through ? tag_ev_byte : offer_head);
   end
 
   // ----------------------------------------------------------------------
@@ -294,7 +356,7 @@ module burst_sched #(
     row2        = active_q && row2_q;
     first_block = blocks_q == 3'd0;
     check       = from_offer_q ? offer_check_q : act_check_q;
-    act_credit  = credit_nz[act_ch_q];
+    act_credit  = act_credit_nz;
     cut_now     = cut_q || fresh_hit;
 
     // The first block was granted by the start check, so it ignores credit and cut.
@@ -311,15 +373,14 @@ module burst_sched #(
     train_go    = free && train_ok;
 
     // A fresh channel cut at a block boundary starts its next burst at once.
-    act_fresh   = fresh_hit ? fresh[act_ch_q] : cut_fresh_q;
+    act_fresh   = fresh_hit ? act_fresh_bit : cut_fresh_q;
     restart_go  = end_now && !train_go && cut_now && !first_block && act_fresh &&
                   act_credit && check.ok && in_sync && !dip2_now;
 
     // No burst starts with the DIP-2 slot in the input register, since the commit at the
     // end of that cycle can withdraw the credit of the first block.
     offer_ok    = offer_valid_q && !fresh_hit && !stale_q && !ctrl_prev_q && in_sync &&
-                  !dip2_now && credit_nz[offer_ch_q] && has_data_q[offer_ch_q] &&
-                  !(ev_valid_q && ev_ch_q == offer_ch_q);
+                  !dip2_now && offer_credit_nz && offer_has_data && !offer_in_event;
     start_go    = free && !train_go && !restart_go && offer_ok;
 
     alpha_eff   = (alpha == 4'd0) ? 4'd1 : alpha;
@@ -333,6 +394,7 @@ module burst_sched #(
     if (!rst_n) begin
       active_q      <= 1'b0;
       act_ch_q      <= '0;
+      act_onehot_q  <= CHANNELS'(1);
       act_rd_q      <= '0;
       act_tag_rd_q  <= '0;
       row2_q        <= 1'b0;
@@ -362,6 +424,7 @@ module burst_sched #(
       tok_alpha_q   <= 4'd1;
       ev_valid_q    <= 1'b0;
       ev_ch_q       <= '0;
+      ev_onehot_q   <= CHANNELS'(1);
       ev_rd_q       <= '0;
       ev_old_rd_q   <= '0;
       ev_charge_q   <= 1'b0;
@@ -386,6 +449,7 @@ module burst_sched #(
       // row event defaults
       ev_valid_q    <= 1'b0;
       ev_ch_q       <= act_ch_q;
+      ev_onehot_q   <= act_onehot_q;
       ev_rd_q       <= act_rd_q + 7'd2;
       ev_old_rd_q   <= act_rd_q;
       ev_charge_q   <= 1'b0;
@@ -455,11 +519,12 @@ module burst_sched #(
         // new burst from the offer
         tok_type_q   <= TOK_CTRL;
         tok_ch_q     <= offer_ch_q;
-        tok_sop_q    <= sop_next_q[offer_ch_q];
+        tok_sop_q    <= offer_sop_next;
         active_q     <= 1'b1;
         act_ch_q     <= offer_ch_q;
+        act_onehot_q <= offer_onehot_q;
         act_rd_q     <= offer_rd;
-        act_tag_rd_q <= tag_rd_q[offer_ch_q];
+        act_tag_rd_q <= offer_tag_rd;
         blocks_q     <= 3'd0;
         from_offer_q <= 1'b1;
         rr_ptr_q     <= offer_ch_q + 6'd1;
@@ -475,7 +540,7 @@ module burst_sched #(
         cut_q <= 1'b1;
       end
       if (fresh_hit) begin
-        cut_fresh_q <= fresh[act_ch_q];
+        cut_fresh_q <= act_fresh_bit;
       end
     end
   end
@@ -488,14 +553,16 @@ module burst_sched #(
     if (!rst_n) begin
       offer_valid_q   <= 1'b0;
       offer_ch_q      <= '0;
+      offer_onehot_q  <= CHANNELS'(1);
       offer_fresh_q   <= 1'b0;
       stale_q         <= 1'b0;
       fresh_pending_q <= '0;
       act_check_q     <= '0;
       offer_check_q   <= '0;
     end else begin
-      offer_valid_q <= pick[6];
-      offer_ch_q    <= pick[5:0];
+      offer_valid_q  <= pick_valid;
+      offer_ch_q     <= encode(pick_onehot);
+      offer_onehot_q <= pick_onehot;
       offer_fresh_q <= fresh_elig_any;
       stale_q       <= fresh_hit;
       act_check_q   <= act_check;
@@ -526,7 +593,7 @@ module burst_sched #(
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         // row event
-        if (ev_valid_q && ev_ch_q == 6'(c)) begin
+        if (ev_valid_q && ev_onehot_q[c]) begin
           rd_q[c] <= ev_rd_q;
           if (ev_charge_q) begin
             sop_next_q[c] <= ev_sop_q;
@@ -565,18 +632,27 @@ module burst_sched #(
   // Head prefetch and delayed read pointers
   // ----------------------------------------------------------------------
 
+  logic [4:0] ev_used;
+
+  always_comb begin
+    ev_used = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      ev_used = ev_used | ({5{ev_onehot_q[c]}} & tags_used[c]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trd_en_q     <= 1'b0;
       trd_addr_q   <= '0;
       evd_valid_q  <= 1'b0;
-      evd_ch_q     <= '0;
+      evd_onehot_q <= CHANNELS'(1);
       evd_old_rd_q <= '0;
     end else begin
-      trd_en_q     <= ev_valid_q && ev_consume_q && (tags_used[ev_ch_q] >= 5'd2);
+      trd_en_q     <= ev_valid_q && ev_consume_q && (ev_used >= 5'd2);
       trd_addr_q   <= {ev_ch_q, ev_tag_rd_q[3:0]};
       evd_valid_q  <= ev_valid_q;
-      evd_ch_q     <= ev_ch_q;
+      evd_onehot_q <= ev_onehot_q;
       evd_old_rd_q <= ev_old_rd_q;
     end
   end
@@ -585,7 +661,7 @@ module burst_sched #(
   // reach the macro in the cycle in which the old row is still being read.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (evd_valid_q && evd_ch_q == 6'(c)) begin
+      if (evd_valid_q && evd_onehot_q[c]) begin
         rd_all[c*7 +: 7] = evd_old_rd_q;
       end else begin
         rd_all[c*7 +: 7] = rd_q[c];

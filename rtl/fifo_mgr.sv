@@ -11,6 +11,7 @@ module fifo_mgr #(
   input  logic                  fifo_valid,
   input  logic [31:0]           fifo_data,
   input  logic [5:0]            fifo_ch,
+  input  logic [CHANNELS-1:0]   fifo_ch_onehot,
   input  logic                  fifo_sop,
   input  logic                  fifo_eop,
   input  logic [1:0]            fifo_mod,
@@ -162,7 +163,7 @@ module fifo_mgr #(
 
   assign word      = fifo_valid & ~fifo_nosel & ~walk_active;
   assign ch        = walk_active ? walk_ch : fifo_ch;
-  assign ch_onehot = decode(ch);
+  assign ch_onehot = walk_active ? decode(walk_ch) : fifo_ch_onehot;
 
   always_comb begin
     open_c    = 1'b0;

@@ -26,6 +26,7 @@ module ing_fifo (
   output logic        rd_valid,
   output logic [31:0] rd_data,
   output logic [5:0]  rd_ch,
+  output logic [63:0] rd_ch_onehot,
   output logic        rd_sop,
   output logic        rd_eop,
   output logic [1:0]  rd_mod,
@@ -118,6 +119,8 @@ module ing_fifo (
   logic             rd_pop;
   logic [4:0]       rd_ptr_next;
   logic [WIDTH-1:0] rd_entry;
+  logic [WIDTH-1:0] rd_next;
+  logic [63:0]      rd_entry_onehot;
 
   assign rd_flush    = ~rd_rst_n | rd_ing_rst_seen;
   assign rd_pop      = ~rd_flush & ~rd_stall & (rd_gray != wr_gray_sync);
@@ -145,12 +148,18 @@ module ing_fifo (
     end
   end
 
+  assign rd_next = storage[rd_ptr[3:0]];
+
+  // The channel is also held decoded, which takes the decoder off the
+  // channel FIFO's one-cycle update path.
   always_ff @(posedge rd_clk) begin
     if (rd_pop) begin
-      rd_entry <= storage[rd_ptr[3:0]];
+      rd_entry        <= rd_next;
+      rd_entry_onehot <= 64'd1 << rd_next[37:32];
     end
   end
 
   assign {rd_nosel, rd_perr, rd_err, rd_mod, rd_eop, rd_sop, rd_ch, rd_data} = rd_entry;
+  assign rd_ch_onehot = rd_entry_onehot;
 
 endmodule
