@@ -10,7 +10,12 @@ BUILD   := build
 all: synth place
 
 help:
-	@echo "targets: synth place ci-flow equiv-flow cts route final gds views clock-check own-checks bench model formal formal-cases room-hold room-hold-cases gates gates-cases signoff"
+	@echo "targets: synth place ci-flow equiv-flow cts route final gds views clock-check own-checks bench model formal formal-cases room-hold room-hold-cases gates gates-cases test-mode test-mode-cases grades signoff"
+
+# The layout is closed at the 100 MHz grade. The 78.125 MHz grade signs the
+# same netlist and layout, with its own period in its sign-off configuration.
+CORE_PERIOD_NS ?= 10.0
+export CORE_PERIOD_NS
 
 # kit and flow roots, unless the environment gives them
 FLOW_HOME ?= /opt/orfs/flow
@@ -19,6 +24,17 @@ export FLOW_HOME PDK_ROOT
 
 # tool commands and synthesis
 include tools/tools.mk
+
+# design description of the 100 MHz grade, which differs from design.json
+# only in the core clock period
+GRADES_DIR := $(BUILD)/grades
+
+.PHONY: grades
+grades: $(GRADES_DIR)/design_100.json
+
+$(GRADES_DIR)/design_100.json: $(DESIGN_JSON) scripts/grade_design.py
+	@mkdir -p $(GRADES_DIR)
+	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period-ns 10.0 --out $@
 
 # layout stages
 -include flow/flow.mk
@@ -37,6 +53,9 @@ include tools/tools.mk
 
 # clock gates of the SRAM ports and the credit table
 -include tests/gates/gates.mk
+
+# core reset from its pin in test mode
+-include tests/test_mode/test_mode.mk
 
 # ECO revision: SPI-4.2 pins on the north edge
 -include eco/eco.mk

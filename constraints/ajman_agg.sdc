@@ -14,6 +14,9 @@ proc ajman_setting {name default} {
 }
 
 set timing_mode     [ajman_setting SIGNOFF_MODE func]
+# The core clock period of the speed grade: 12.8 ns (78.125 MHz) or
+# 10.0 ns (100 MHz). Nothing else differs between the grades.
+set core_grade      [ajman_setting CORE_PERIOD_NS 12.8]
 set ingress_budget  [ajman_setting INGRESS_BUDGET_NS 5.1]
 set spi_out_budget  [ajman_setting SPI_OUTPUT_BUDGET_NS 5.1]
 set spi_in_budget   [ajman_setting SPI_INPUT_BUDGET_NS 5.1]
@@ -23,13 +26,16 @@ set shift_budget    20.0
 if {$timing_mode ni {func shift}} {
     error "ajman_agg.sdc: mode $timing_mode is neither func nor shift"
 }
+if {$core_grade ni {12.8 10.0}} {
+    error "ajman_agg.sdc: core period $core_grade ns is neither grade (12.8, 10.0)"
+}
 
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
 
 if {$timing_mode eq "func"} {
-    set core_period 12.8
+    set core_period $core_grade
     set ing_period  12.86
     set ring_period 50.0
 } else {

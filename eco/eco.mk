@@ -195,5 +195,8 @@ eco-checks-cases: scripts/check_clock_frozen.py scripts/check_disturbance.py scr
 
 # The sign-off's equivalence checks prove the ECO netlist against the
 # synthesized netlist and the frozen RTL
-eco-signoff: $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS)
-	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D base=$(ECO_BASE_DIR) $(SIGNOFF_FLAGS)
+eco-signoff: $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_GDS) $(GRADES_DIR)/design_100.json
+	status=0; \
+	signoff run signoff/$(TOP)_eco.toml -D build=$(BUILD) -D base=$(ECO_BASE_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_100_eco.toml -D build=$(BUILD) -D base=$(ECO_BASE_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

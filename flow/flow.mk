@@ -398,13 +398,13 @@ gds: $(FINAL_GDS)
 clock-check: $(PNR_DIR)/reports/6_final_clocks.rpt
 
 # The whole build of both revisions from a clean checkout, then the
-# sign-off command on each, one at a time, and the project's own checks.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# sign-off command on each revision at each grade, one at a time, and the
+# project's own checks. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR) $(ECO_DIR)
-	$(MAKE) synth
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR) $(ECO_DIR) $(GRADES_DIR)
+	$(MAKE) synth grades
 	$(MAKE) final gds views
 	$(MAKE) eco eco-gds eco-views
 	status=0; \
@@ -413,6 +413,7 @@ signoff:
 	$(MAKE) views-check-cases || status=1; \
 	$(MAKE) equiv-synth || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_100.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) -k eco-checks eco-checks-cases || status=1; \
