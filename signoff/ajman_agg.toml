@@ -15,13 +15,17 @@ gds   = "build/pnr/6_final.gds"
 # Modes
 # ----------------------------------------------------------------------
 
+# The period is named here, because make exports the 10 ns of the layout.
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/ajman_agg.sdc"]
+vars = { CORE_PERIOD_NS = "12.8" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/ajman_agg.sdc"]
+vars = { CORE_PERIOD_NS = "12.8" }
 
 # ----------------------------------------------------------------------
 # Memories

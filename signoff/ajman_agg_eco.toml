@@ -34,13 +34,17 @@ reason = "the ECO moves the SPI-4.2 pins to the north edge, and nothing else of 
 # Modes
 # ----------------------------------------------------------------------
 
+# The period is named here, because make exports the 10 ns of the layout.
+
 [[mode]]
 name = "func"
 sdc  = ["eco/ajman_agg_eco.sdc"]
+vars = { CORE_PERIOD_NS = "12.8" }
 
 [[mode]]
 name = "shift"
 sdc  = ["eco/ajman_agg_eco.sdc"]
+vars = { CORE_PERIOD_NS = "12.8" }
 
 # ----------------------------------------------------------------------
 # Memories
