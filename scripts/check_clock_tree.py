@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import statistics
 import sys
 from pathlib import Path
@@ -96,6 +97,21 @@ def check_view(header, rows, limits, lines, failures):
             failures.append(f"{view} {clock}: port register offsets over {limits.port_offset_max} ns "
                             f"at {len(off) - PORTS_NAMED} more registers")
 
+        # Output registers that must not be clocked after the mean, at the
+        # corners named, since their ports have the least room
+        if corner in limits.late_corners:
+            late = sorted((row for row in ports
+                           if any(fnmatch.fnmatchcase(row["port"], pattern) for pattern in limits.late_ports)
+                           and row["offset"] > limits.late_max),
+                          key=lambda row: -row["offset"])
+            if late:
+                verdicts.append("late")
+            for row in late[:PORTS_NAMED]:
+                failures.append(f"{view} {clock}: late output register {row['pin']} ({row['port']}) "
+                                f"{row['offset']:+.3f} ns from the mean, over {limits.late_max:+.3f} ns")
+            if len(late) > PORTS_NAMED:
+                failures.append(f"{view} {clock}: late output registers at {len(late) - PORTS_NAMED} more ports")
+
         port_text = "-" if worst_port is None else f"{worst_port['offset']:+.3f}"
         lines.append(f"{corner:<14} {mode:<6} {clock:<10} {len(registers):>6} {len(srams):>5} "
                      f"{earliest['earliest']:>9.3f} {insertion:>9.3f} {skew:>7.3f} {mean:>7.3f} "
@@ -116,6 +132,9 @@ def main():
     parser.add_argument("--insertion-max", type=float, required=True, help="ns")
     parser.add_argument("--skew-max", type=float, required=True, help="ns")
     parser.add_argument("--port-offset-max", type=float, required=True, help="ns")
+    parser.add_argument("--late-ports", nargs="*", default=[], help="port patterns whose registers are held")
+    parser.add_argument("--late-corners", nargs="*", default=[], help="corners at which they are held")
+    parser.add_argument("--late-max", type=float, default=0.0, help="ns after the mean")
     parser.add_argument("--report", type=Path)
     limits = parser.parse_args()
 

@@ -94,7 +94,8 @@ CLOCK_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_MODES    := func shift
 CLOCK_DIR      := $(CHECKS_DIR)/clock
 CLOCK_TABLES   := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(CLOCK_DIR)/$(corner)-$(mode).tsv))
-CLOCK_LIMITS   := --limited-clocks core_clk --insertion-max 3.5 --skew-max 0.7 --port-offset-max 0.4
+CLOCK_LIMITS   := --limited-clocks core_clk --insertion-max 3.5 --skew-max 0.7 --port-offset-max 0.4 \
+                  --late-ports 'spi_tdat*' 'spi_tctl*' --late-corners ss_100C_1v60 --late-max 0.0
 
 # Extraction rules by corner: largest wire RC at ss, smallest at ff
 CLOCK_RC_ss_100C_1v60 := $(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre

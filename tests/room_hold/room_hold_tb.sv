@@ -11,7 +11,7 @@ module room_hold_tb;
   // Run options
   // ====================================================================
 
-  localparam real CORE_NOMINAL = 12.8;
+  localparam real CORE_GRADE   = 12.8;
   localparam real ING_NOMINAL  = 12.86;
   localparam real RING_PERIOD  = 50.0;
   localparam real RESET_NS     = 1600.0;
@@ -24,6 +24,7 @@ module room_hold_tb;
   int  seed;
   int  traffic_cycles;
   real core_ppm;
+  real core_nominal;
   real ing_ppm;
   real core_period;
   real ing_period;
@@ -598,13 +599,15 @@ module room_hold_tb;
       ing_ppm = 0.0;
     if (!$value$plusargs("aperture_ps=%f", aperture_ps))
       aperture_ps = 2000.0;
+    if (!$value$plusargs("core_ns=%f", core_nominal))
+      core_nominal = CORE_GRADE;
     aperture = aperture_ps / 1000.0;
 
     traffic_random = new(seed * 23 + 5);
     status_random  = new(seed * 29 + 6);
 
     // jitter-free clocks at their ppm offsets, each from a random phase
-    core_period = CORE_NOMINAL / (1.0 + core_ppm * 1.0e-6);
+    core_period = core_nominal / (1.0 + core_ppm * 1.0e-6);
     ing_period  = ING_NOMINAL / (1.0 + ing_ppm * 1.0e-6);
     core_phase  = core_period * real'(traffic_random.below(1000000)) / 1.0e6;
     ing_phase   = ing_period * real'(traffic_random.below(1000000)) / 1.0e6;
