@@ -16,10 +16,12 @@ It sits between the SONET mapper and the SPI-4.2 interface of the network
 processor. Packets and cells from up to 64 channels arrive on a 32-bit
 UTOPIA/POS-PHY Level 3 receive bus at 77.76 MHz. Each channel is stored in a
 256-byte FIFO of its own, and the data leaves as SPI-4.2 bursts of four 16-bit
-words per 78.125 MHz core cycle, under credit that the network processor grants
-per channel on the SPI-4.2 status channel. Watermarks, MaxBurst values and the
+words per core cycle, under credit that the network processor grants per
+channel on the SPI-4.2 status channel. Watermarks, MaxBurst values and the
 status calendar are loaded over a daisy-chained 8-bit register ring at 20 MHz.
-The block is implemented flat as one level, ``ajman_agg``, in sky130hd.
+The block is implemented flat as one level, ``ajman_agg``, in sky130hd. It is
+delivered in two speed grades of one die, with the core clock at 78.125 MHz or
+at 100 MHz (section 16).
 
 In normal operation the polling arbiter polls one channel address per ingress
 cycle and selects a channel whose mapper FIFO has data and whose own FIFO is
@@ -39,6 +41,7 @@ the registers are specified in the Ajman-AGG Interface Specification.
 Parameter                  Value           Note
 =========================  ==============  ====================================
 ``CHANNELS``               50              48 to 64 accepted, nearest 36,000 cells
+Core clock                 78.125 MHz      or 100 MHz in the faster grade
 ``SCAN_CHAINS``            12              set at the first synthesis
 Channel FIFO               256 bytes       64 words of 32 bits
 Packet-end tags            16              per channel
@@ -54,8 +57,8 @@ Channels numbered ``CHANNELS`` or above are never polled, selected or granted,
 and their per-channel state is not built. Channel numbers are 6 bits wide
 everywhere.
 
-The planned size is about 36,000 cells, and synthesis at 50 channels gives
-36,131 logic cells with the clock gates of release 1.1 (7,135 flops and 55
+The planned size is about 36,000 cells, and synthesis of release 1.1 at 50
+channels, with its clock gates, gives 36,131 logic cells (7,135 flops and 55
 clock gates), against 35,939 at the first synthesis. The specification's ``cells`` limit of 72,000 is the
 ceiling of the size check and not the planned size. It is set at twice the
 plan because the synthesis settings alone move the count by about half.
@@ -67,19 +70,21 @@ Clocks
 ------
 
 The three clocks are mutually asynchronous. Each one runs the logic below.
+The core clock has one period for each speed grade (section 16), and the other
+two are the same in both grades.
 
-============  ==========  ===========  ============================================
-Clock         Period      Frequency    Logic
-============  ==========  ===========  ============================================
-``core_clk``  12.800 ns   78.125 MHz   FIFO manager, SRAMs, status receiver, credit
-                                       table, scheduler, read path, framer,
-                                       register file, core side of the register
-                                       handshake
-``ing_clk``   12.860 ns   77.76 MHz    ingress receiver, polling arbiter, write side
-                                       of the ingress FIFO, room flag synchronizers
-``ring_clk``  50.000 ns   20 MHz       ring node, ring side of the register
-                                       handshake
-============  ==========  ===========  ============================================
+============  ============  ============  ============================================
+Clock         Period        Frequency     Logic
+============  ============  ============  ============================================
+``core_clk``  12.800 ns or  78.125 MHz    FIFO manager, SRAMs, status receiver, credit
+              10.000 ns     or 100 MHz    table, scheduler, read path, framer,
+                                          register file, core side of the register
+                                          handshake
+``ing_clk``   12.860 ns     77.76 MHz     ingress receiver, polling arbiter, write side
+                                          of the ingress FIFO, room flag synchronizers
+``ring_clk``  50.000 ns     20 MHz        ring node, ring side of the register
+                                          handshake
+============  ============  ============  ============================================
 
 Every clock must run during every reset, because the reset lengths below are
 counted in clock cycles of the domains that they clear.
@@ -89,19 +94,42 @@ Reset synchronization
 
 Each reset pin is active low and may change at any time. Its domain samples the
 pin through a two-stage synchronizer and uses the result as a synchronous
+reset. In the ingress and ring domains the synchronizer drives the domain
 reset, so both assertion and release take effect 2 to 3 cycles of the domain
 clock after the pin changes. No flop has an asynchronous set or clear, so no
 flop changes in mid-cycle and no pointer sees its enable drop during a clock
 edge. Port outputs go to their idle values through their D inputs. Data-path
-registers (data, addresses and the ring holding register) have no reset. In
-test mode (``test_mode`` = 1) the reset pins drive the domain resets directly.
+registers (data, addresses and the ring holding register) have no reset.
 
-The core and the ingress domains also see each other's reset state. The ingress
-domain registers its internal reset state in a flop, and the core samples that
-flop through a synchronizer of its own (``core_sees_ing_rst``). The ingress
-domain sees the core reset in the same way (``ing_sees_core_rst``). The ring
-domain needs no such signal, because the register handshake request simply
-drops.
+In the core the synchronized reset (the output of ``u_core_reset``) reaches
+each unit through a register stage of its own, because a single reset net to
+every core unit does not meet the 100 MHz period. The units with a stage are
+listed below, one flop each.
+
+* the read side of the ingress FIFO and the FIFO manager
+* each of the nine SRAM wrappers (eight data, one tag)
+* the status receiver, the credit table and the burst scheduler
+* the read path and the transmit framer
+* the core side of the register handshake and the register file
+
+The 18 stages are ordinary flops without reset. Every core unit therefore
+enters and leaves reset in the same cycle, one cycle after the synchronizer,
+and core reset assertion and release take effect 3 to 4 core cycles after the
+pin changes.
+
+The domains also see each other's reset state. The core and the ingress domains
+each register their internal reset state in a flop. The core's flop
+(``core_in_reset``) changes in the same cycle as the reset stages, and the
+ingress and ring domains sample it through synchronizers of their own
+(``ing_sees_core_rst`` and ``ring_sees_core_rst``), so neither sees the core
+reset begin or end before the core units do. The core samples the ingress
+domain's flop in the same way (``core_sees_ing_rst``). The core needs no view
+of the ring reset, because the register handshake request simply drops.
+
+In test mode (``test_mode`` = 1) every synchronizer is bypassed. The ingress
+and ring reset pins then drive their domain resets directly, and the core reset
+pin drives the core reset stages. The stages are scan flops like every other
+flop, so scan controls the reset of every core unit.
 
 Minimum reset lengths
 ---------------------
@@ -109,14 +137,15 @@ Minimum reset lengths
 Each reset must stay asserted for at least the time below. The time covers the
 synchronizer of its own domain, the other domains seeing it, and every flush
 or handshake that it must complete. The same minimum holds when the resets are
-asserted together, in any order and with any overlap.
+asserted together, in any order and with any overlap. Core cycles are counted
+at 78.125 MHz, where they are longest, so the minimums hold in both grades.
 
 ==============  ==========  ======================================================
 Reset           Minimum     Longest chain that it must cover
 ==============  ==========  ======================================================
-``core_rst_n``  1.0 us      3 core cycles to assert (38 ns), then the ring
+``core_rst_n``  1.0 us      4 core cycles to assert (51 ns), then the ring
                             seeing the acknowledge drop through its synchronizer
-                            (3 ring cycles, 150 ns), about 0.19 us in all
+                            (3 ring cycles, 150 ns), about 0.20 us in all
 ``ing_rst_n``   1.5 us      3 ingress cycles to assert (39 ns), 3 core cycles
                             for the core to see it (38 ns), then the FIFO flush
                             and the EOP-abort walk over 64 channels (66 core
@@ -196,9 +225,13 @@ the parity error flag and the no-selection flag (``nosel``). A word that
 arrives with no selection outstanding crosses the FIFO with ``nosel`` set, and
 the core counts it in ``CNT_PROTO`` and never stores it. The ingress FIFO has
 16 entries of flops without reset and Gray-coded 5-bit pointers. Its read side
-delivers at most one word per core cycle to the FIFO manager. Because the core
-clock is faster than the ingress clock, the FIFO holds no backlog in normal
-traffic, and ``ing_enb_n`` rises only at 12 entries.
+delivers at most one word per core cycle to the FIFO manager, and the FIFO
+manager takes one word in every core cycle for any sequence of channels. The
+read register holds the channel both as a number and decoded one-hot
+(``rd_entry_onehot``), so the FIFO manager's one-cycle channel lookup and
+update start without a decoder. Because the core clock is faster than the
+ingress clock, the FIFO holds no backlog in normal traffic, and ``ing_enb_n``
+rises only at 12 entries.
 
 Channel FIFOs
 -------------
@@ -379,7 +412,7 @@ Cycle  Stage
 0      DIP-2 in the input register, compared, commit at the end of the
        cycle
 1      new credit and fresh vector visible, eligibility computed
-2      eligibility register, round-robin offer computed
+2      eligibility register, round-robin offer computed one-hot
 3      offer register, credit and data checked again
 4      payload control token in the sequencer register
 5      SRAM port 1 select and address registers (``csb1``, ``addr1``)
@@ -408,6 +441,15 @@ delay a grant (section 7).
 Every token takes the same pipeline whatever its type, so a token visible in
 cycle t leaves on the pins in cycle t + 5. The interface specification,
 section 4.4, gives the resulting timing at the pins.
+
+The round robin returns its winner one-hot. The scheduler holds the offered
+channel, the active channel and the row event one-hot (``offer_onehot_q``,
+``act_onehot_q`` and ``ev_onehot_q``) beside their channel numbers
+(``offer_ch_q``, ``act_ch_q`` and ``ev_ch_q``), and the copy of the row event
+one cycle later one-hot only (``evd_onehot_q``). An offer without a request
+names channel 0 in both forms. Every per-channel value of the offered or the
+active channel is selected by an AND-OR with the one-hot register, with no
+multiplexer on the channel number, and no cycle of the pipeline above changes.
 
 Training
 ========
@@ -468,16 +510,18 @@ ALPHA  T_train      Smallest P
 =====  ===========  ================
 
 With the reset calendar (L = 64, M = 1, P = 66) ALPHA may be 1 to 10. The reset
-value of DATA_MAX_T is 4096 cycles (52.4 us), and training then takes 6 of
-every 4096 cycles.
+value of DATA_MAX_T is 4096 cycles (52.4 us at 78.125 MHz, 41.0 us at
+100 MHz), and training then takes 6 of every 4096 cycles.
 
 Throughput
 ==========
 
 The block must accept one ingress word in every ingress cycle with all channels
 active and the network processor granting credit. The ingress bus carries one
-word per 12.86 ns, and egress spends core cycles of 12.80 ns, so the core has
-1.0047 cycles for every ingress word.
+word per 12.86 ns, and egress spends core cycles of 12.80 ns in the 78.125 MHz
+grade, so the core has 1.0047 cycles for every ingress word. The 100 MHz grade
+gives 1.286 cycles, so the derivation below, made at 78.125 MHz, holds in both
+grades.
 
 The egress needs ``1 + ceil(w / 2)`` core cycles for a packet of w words (one
 cycle for the payload control word and one per SRAM row), and a packet longer
@@ -489,7 +533,8 @@ Training costs 6 of 4096 cycles at the reset values, within the 0.47 % by
 which the core clock is faster.
 
 Packets of 1 to 4 bytes are a stated limitation. Each is one word and needs
-two core cycles, so a stream of such packets alone is accepted at about 50 %.
+two core cycles, so a stream of such packets alone is accepted at about 50 %
+(about 64 % in the 100 MHz grade).
 A mix that contains them keeps 100 % while the core cycles that its packets
 need, summed, stay within 1.0047 times their ingress words, less the training
 share.
@@ -559,15 +604,16 @@ Power
 Budget
 ------
 
-The block must draw at most 125 mW on the workload run at tt_025C_1v80, with
-every SRAM counted at its fixed 8 mW (the same figure that the IR-drop
-analysis takes) plus the internal power that its Liberty view gives on its
-clock pins. The figure is measured on the routed netlist with extracted
-parasitics, on the activity of the workload run of the testbench. The SRAMs
-have only a typical Liberty view, which charges a fixed energy for each
-clock edge, so the figure is an estimate.
+The block must draw at most 125 mW in the 78.125 MHz grade and at most 135 mW
+in the 100 MHz grade, on the workload run at tt_025C_1v80, with every SRAM
+counted at its fixed 8 mW (the same figure that the IR-drop analysis takes)
+plus the internal power that its Liberty view gives on its clock pins. The
+figure is measured on the routed netlist with extracted parasitics, on the
+activity of the workload run of the testbench. The SRAMs have only a typical
+Liberty view, which charges a fixed energy for each clock edge, so the figure
+is an estimate.
 
-Release 1.0 drew 149.9 mW in that run, split as follows.
+Release 1.0 drew 149.9 mW in that run at 78.125 MHz, split as follows.
 
 ==========================  ==========  ===========================================
 Group                       Power (mW)  Content
@@ -843,10 +889,14 @@ Limits and measured figures
 ---------------------------
 
 The insertion delay must stay at or below 3.5 ns and the skew at or below
-0.7 ns at every corner and mode, counting every register and SRAM clock pin.
-The port registers (SPI-4.2, ingress and ring) must arrive within 0.4 ns of
-their clock's mean arrival, because sign-off holds them to 0.5 ns and the ECO
-freezes the tree. Clock pins must keep a slew of at most 150 ps at tt and the
+0.7 ns at every corner and mode, counting every register and SRAM clock pin,
+behind its gate where it has one. The port registers (SPI-4.2, ingress and
+ring) must arrive within 0.4 ns of their clock's mean arrival, because sign-off
+holds them to 0.5 ns and the ECO freezes the tree. The SPI-4.2 output
+registers stay in their fence by the pins, and at ss their clock must arrive
+no later than the mean arrival of ``core_clk``, because an early clock adds to
+the output room, which the ECO budget leaves at 3.3 ns in the 100 MHz grade
+(section 16). Clock pins must keep a slew of at most 150 ps at tt and the
 design's 0.75 ns everywhere.
 
 The project's clock check measured the routed layout of run cts_03 on the
@@ -1083,10 +1133,10 @@ Ports                                    Dir     Base         ECO
 ``spi_tstat``                            in      5.1 ns       6.4 ns
 =======================================  ======  ===========  ===========
 
-The period less the 0.4 ns of setup uncertainty and less the budget leaves
-5.7 ns for an output path and 6.0 ns for an input path, but the clock arrivals
-at the two ends of a path move these figures. The constraints take one
-register clock pin as the mean arrival, which on eco_02 is
+In the 78.125 MHz grade the period less the 0.4 ns of setup uncertainty and
+less the budget leaves 5.7 ns for an output path and 6.0 ns for an input path,
+but the clock arrivals at the two ends of a path move these figures. The
+constraints take one register clock pin as the mean arrival, which on eco_02 is
 ``u_reg_file.g_channel_group[0].g_entry[13].g_built.mb2_q[3]`` at 3.543 ns
 before derating at ss. The port registers receive the clock about 0.29 ns
 earlier, which gives time to an output path and takes it from an input path.
@@ -1211,6 +1261,67 @@ budgets ahead of them, and a frozen table against the base database. The
 clock tree check, the scan flush, the four-state reset check and the floorplan
 check of the base revision all run on the ECO's database or netlist as well,
 the floorplan check with the SPI-4.2 pins on the north edge in the order above.
+
+Speed grades
+============
+
+The block is made in two speed grades of one die, which differ only in the
+frequency of ``core_clk``. Each revision has one netlist and one layout, and
+the two grades are speed bins of it. The ingress clock (77.76 MHz), the ring
+clock (20 MHz) and scan shift (20 MHz) are the same in both. The grades are
+listed below.
+
+=============================  ====================  ====================
+Item                           78.125 MHz grade      100 MHz grade
+=============================  ====================  ====================
+``core_clk`` period            12.800 ns             10.000 ns
+SPI-4.2 data rate per line     312.5 Mb/s            400 Mb/s
+SPI-4.2 data rate, 16 lines    5.0 Gb/s              6.4 Gb/s
+Power on the workload, tt      at most 125 mW        at most 135 mW
+Netlist and layout             one per revision      the same
+Pins and outline               section 11            the same
+Utilization                    at most 46.5 %        the same
+=============================  ====================  ====================
+
+Synthesis and layout are run with the 10.000 ns period, and the 78.125 MHz
+grade is signed off on the same netlist and layout with 12.800 ns. The cycle
+timing at every port is the same in both grades, and no port gains a cycle.
+The clock tree limits of section 12.3 hold in both grades, because the tree is
+shared. The measured figures of the earlier sections come from layouts closed
+at 12.800 ns.
+
+Every term counted in core cycles is set by the 78.125 MHz grade, where the
+core is only 0.47 % faster than the ingress. These terms are the depth of the
+ingress FIFO and the 100 % acceptance (section 8), the room flag hold
+(section 4) and the minimum reset lengths (section 2.3), and each holds with
+more time to spare at 100 MHz. The status-to-burst bound (section 6) and
+DATA_MAX_T are the same number of core cycles in both grades.
+
+The port budgets are set in nanoseconds and do not change with the grade, so a
+``core_clk`` port path has the period less its budget inside the block, before
+the setup uncertainty and the clock terms that section 15.2 derives. The
+SPI-4.2 ports of both revisions are listed below. The ingress ports keep
+7.76 ns on ``ing_clk`` in both grades, and the ring budgets are on
+``ring_clk``.
+
+========  ==========================  ===  ======  ==================  ==================
+Revision  Ports                       Dir  Budget  Inside, 78.125 MHz  Inside, 100 MHz
+========  ==========================  ===  ======  ==================  ==================
+base      ``spi_tdat``, ``spi_tctl``  out  5.1 ns  7.7 ns              4.9 ns
+base      ``spi_tstat``               in   5.1 ns  7.7 ns              4.9 ns
+ECO       ``spi_tdat``, ``spi_tctl``  out  6.7 ns  6.1 ns              3.3 ns
+ECO       ``spi_tstat``               in   6.4 ns  6.4 ns              3.6 ns
+========  ==========================  ===  ======  ==================  ==================
+
+The ECO output path of the 100 MHz grade is the tightest. Less the 0.4 ns of
+setup uncertainty it leaves 2.9 ns, and the clock of the output registers,
+which arrives no later than the mean (section 12.3), can only add to that
+room.
+
+The constraints of both grades come from one SDC, which takes the core period
+from the setting ``CORE_PERIOD_NS`` (12.8 or 10.0). Any other value stops the
+constraints with an error, and nothing else in them differs between the
+grades.
 
 Changes from the architecture plan
 ==================================
