@@ -62,7 +62,9 @@ room-hold-sim: $(RTL_FILES) tb/agg_ref_pkg.sv $(ROOM_HOLD_BENCH)
 	$(call room_hold_runs,sim,$(call check_sim,room_hold_tb) $(RTL_FILES) tb/agg_ref_pkg.sv $(ROOM_HOLD_BENCH))
 
 # A copy of the RTL with the hold cut to 2 cycles must fail on a selection,
-# not on a build error or the mirror, in both simulators at both grades.
+# not on a build error or the mirror, in both simulators. The case runs at
+# 12.8 ns, the grade that binds. At 10.0 ns the 100 MHz core's extra edges
+# leave that hold a margin of 0 core edges, which passes.
 room-hold-cases: CHECK_SIM_DEFINES := $(BENCH_DEFINES)
 room-hold-cases: $(RTL_FILES) tb/agg_ref_pkg.sv $(ROOM_HOLD_BENCH) $(ROOM_HOLD_CASE)
 	rm -rf $(ROOM_HOLD_DIR)/cases
@@ -70,7 +72,7 @@ room-hold-cases: $(RTL_FILES) tb/agg_ref_pkg.sv $(ROOM_HOLD_BENCH) $(ROOM_HOLD_C
 	cp --parents $(RTL_FILES) $(ROOM_HOLD_DIR)/cases/short_hold
 	patch -s -d $(ROOM_HOLD_DIR)/cases/short_hold -p1 < $(ROOM_HOLD_CASE)
 	$(call room_hold_build,$(ROOM_HOLD_DIR)/cases/verilator,$(ROOM_HOLD_CASE_RTL))
-	@for period in 12.8 10.0; do for simulator in verilator sim; do \
+	@for period in 12.8; do for simulator in verilator sim; do \
 	  log=$(ROOM_HOLD_DIR)/cases/$$simulator-$$period.log; \
 	  if [ $$simulator = verilator ]; then \
 	    $(ROOM_HOLD_DIR)/cases/verilator/room_hold +seed=1 +core_ns=$$period > $$log 2>&1; \
