@@ -370,29 +370,52 @@ foreach group [split_points $gate_points $gate_branch_size $gate_branch_span] {
 
 # Branches over the SRAM array hang from the nearest inverter of the west
 # and column branches, which keeps the polarity of a gate hub. A hub there
-# would take its clock from the turn, 2 mm east.
-set array_branch_parents {clock_west_2 clock_column_2 clock_column_3}
+# would take its clock from the turn, 2 mm east. Branches in the north-west
+# get a buffer of their own above the west branch, as the column has, since
+# the 10 ns layout put gates on both sides of the array's north half and one
+# column buffer driving them all reached 1.17 ns of slew. Branches on the
+# array's east edge are served from the hubs.
+set west_3_place [list $west_x $north_y]
+set array_branch_parents {clock_west_2 clock_column_2 clock_column_3 clock_west_3}
+set parent_places [dict create clock_west_3 $west_3_place]
+foreach candidate $branches {
+  lassign $candidate name master cell_x cell_y
+  if {$name in $array_branch_parents} {
+    dict set parent_places $name [list $cell_x $cell_y]
+  }
+}
 set hub_branches {}
+set array_branches {}
+set west_3_used 0
 foreach branch $gate_branches {
   lassign $branch number x y
-  if {$x > $array_x1 + $macro_halo} {
+  if {$x > $array_x1 - $macro_halo} {
     lappend hub_branches $branch
     continue
   }
   set best ""
   set best_distance 1e12
-  foreach candidate $branches {
-    lassign $candidate name master cell_x cell_y
-    if {$name ni $array_branch_parents} {
-      continue
-    }
+  dict for {name place} $parent_places {
+    lassign $place cell_x cell_y
     set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
     if {$distance < $best_distance} {
       set best $name
       set best_distance $distance
     }
   }
-  set name clock_gates_array_$number
+  if {$best eq "clock_west_3"} {
+    set west_3_used 1
+  }
+  lappend array_branches [list clock_gates_array_$number $number $x $y $best]
+}
+
+# A parent goes into the list ahead of its branches, which are inserted
+# from the sinks upwards
+if {$west_3_used} {
+  lappend branches [list clock_west_3 $trunk_buffer {*}$west_3_place clock_west_2]
+}
+foreach branch $array_branches {
+  lassign $branch name number x y best
   lappend branches [list $name $trunk_buffer $x $y $best]
   set gate_loads($name) [lmap point $branch_copies($number) {[lindex $point 0] findITerm CLK}]
   puts [format "gate branch %-24s %9.3f %9.3f from %s" $name $x $y $best]
