@@ -218,7 +218,9 @@ The block has one reset pin per clock domain, each active low and
 asynchronous at the pin. Every domain samples its pin through a two-stage
 synchronizer and uses the result as a synchronous reset, so that assertion
 and release both take effect 2 to 3 cycles of the domain clock after the pin
-changes. The rules that the top must keep are the following.
+changes. In the core the synchronized reset passes one more register stage
+on its way to each unit, so the core reset takes effect 3 to 4 core cycles
+after the pin changes. The rules that the top must keep are the following.
 
 * Every clock must run during every reset, because the minimum lengths are
   counted in cycles of the domains that the reset clears.
@@ -239,8 +241,9 @@ Pin             Domain                  Minimum     Outputs during the reset
 
 What each reset clears and what the ports do after it are given in the
 Ajman-AGG Specification, sections 2.3 to 2.6, and the Ajman-AGG Interface
-Specification, section 8. In test mode the reset pins drive the domain
-resets directly, without the synchronizers.
+Specification, section 8. In test mode the reset pins bypass the
+synchronizers. The ingress and ring pins then drive their domain resets
+directly, and the core pin drives the core reset stages, which are scan flops.
 
 Test
 ====

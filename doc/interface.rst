@@ -22,7 +22,7 @@ domain before use, and every output comes straight from a flop.
 ==============  ===  ===============  ============  ==============================================
 Port            Dir  Width            Clock         Meaning
 ==============  ===  ===============  ============  ==============================================
-``core_clk``    in   1                none          core clock, 78.125 MHz
+``core_clk``    in   1                none          core clock, 78.125 or 100 MHz
 ``ing_clk``     in   1                none          ingress clock, 77.76 MHz
 ``ring_clk``    in   1                none          ring clock, 20 MHz
 ``core_rst_n``  in   1                none          core reset, active low
