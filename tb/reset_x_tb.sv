@@ -16,8 +16,9 @@ module reset_x_tb;
   localparam int  CHAINS         = 12;
   localparam int  MAX_REPORTS    = 4;
 
-  // Each domain asserts its reset within three edges of its clock, and
-  // the output registers follow on the next edge.
+  // The pins are low from the start, so every output register has taken
+  // its reset value by the fourth edge of its clock: two synchronizer
+  // stages, the core's reset stage, then the register.
   localparam int  SETTLE_EDGES   = 4;
 
   // ====================================================================
