@@ -4,7 +4,7 @@
 
 SBY           ?= sby
 FORMAL_DIR    ?= $(BUILD)/formal
-FORMAL_PROOFS := channel_index tag_limit hold_after_reset tag_pointer_reset
+FORMAL_PROOFS := channel_index tag_limit hold_after_reset tag_pointer_reset onehot_select
 FORMAL_FILES  := $(wildcard tests/formal/*.sby tests/formal/*.sv)
 
 .PHONY: formal formal-cases
@@ -25,7 +25,8 @@ formal: $(RTL_FILES) $(FORMAL_FILES)
 FORMAL_CASES := channel_index_bad_poll_wrap:channel_index \
                 tag_limit_bad_blind:tag_limit \
                 hold_after_reset_bad_pav:hold_after_reset \
-                tag_pointer_reset_bad_short_reset:tag_pointer_reset
+                tag_pointer_reset_bad_short_reset:tag_pointer_reset \
+                onehot_select_bad_offer_through:onehot_select
 
 formal-cases: $(RTL_FILES) $(FORMAL_FILES)
 	@for entry in $(FORMAL_CASES); do \

@@ -16,6 +16,8 @@
 //     since the selection in progress is still served,
 //   - the ingress FIFO delivers no word after the first cycle of an ingress
 //     reset, and a core reset lasts two cycles or more,
+//   - the ingress FIFO's read register gives the channel both as a number
+//     and one-hot,
 //   - the core sees an ingress reset for longer than the EOP-abort walk, as the
 //     minimum reset length ensures (specification, section 2).
 // The other channels take any input.
@@ -31,6 +33,8 @@ module tag_limit_check #(
   input logic                  walk_active,
   input logic                  word,
   input logic [5:0]            ch,
+  input logic [5:0]            fifo_ch,
+  input logic [CHANNELS-1:0]   fifo_ch_onehot,
   input logic                  overflow,
   input logic                  tag_same,
   input logic [CHANNELS-1:0]   tag_pending,
@@ -43,6 +47,14 @@ module tag_limit_check #(
   input logic [CHANNELS-1:0]   room_all,
   input logic [CHANNELS-1:0]   open_q
 );
+
+  // ------------------------------------------------------------------
+  // Channel of the ingress FIFO's word
+  // ------------------------------------------------------------------
+
+  always_comb begin
+    assume (fifo_ch_onehot == ((fifo_ch < 6'(CHANNELS)) ? (CHANNELS'(1) << fifo_ch) : '0));
+  end
 
   // ------------------------------------------------------------------
   // Watched channel

@@ -19,6 +19,7 @@ module tag_pointer_reset_pair #(
   input logic                  fifo_valid,
   input logic [31:0]           fifo_data,
   input logic [5:0]            fifo_ch,
+  input logic [CHANNELS-1:0]   fifo_ch_onehot,
   input logic                  fifo_sop,
   input logic                  fifo_eop,
   input logic [1:0]            fifo_mod,
@@ -63,6 +64,7 @@ module tag_pointer_reset_pair #(
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_data),
     .fifo_ch      (fifo_ch),
+    .fifo_ch_onehot (fifo_ch_onehot),
     .fifo_sop     (fifo_sop),
     .fifo_eop     (fifo_eop),
     .fifo_mod     (fifo_mod),
@@ -155,6 +157,7 @@ module tag_pointer_reset_pair #(
     .fifo_valid   (fifo_valid),
     .fifo_data    (fifo_data),
     .fifo_ch      (fifo_ch),
+    .fifo_ch_onehot (fifo_ch_onehot),
     .fifo_sop     (fifo_sop),
     .fifo_eop     (fifo_eop),
     .fifo_mod     (fifo_mod),
@@ -295,6 +298,7 @@ module tag_pointer_reset_pair #(
     `SAME_SCHED(fresh_pending_q)
     `SAME_SCHED(active_q)
     `SAME_SCHED(act_ch_q)
+    `SAME_SCHED(act_onehot_q)
     `SAME_SCHED(act_rd_q)
     `SAME_SCHED(act_tag_rd_q)
     `SAME_SCHED(row2_q)
@@ -311,6 +315,7 @@ module tag_pointer_reset_pair #(
     `SAME_SCHED(train_alpha_q)
     `SAME_SCHED(offer_valid_q)
     `SAME_SCHED(offer_ch_q)
+    `SAME_SCHED(offer_onehot_q)
     `SAME_SCHED(offer_fresh_q)
     `SAME_SCHED(rr_ptr_q)
     `SAME_SCHED(stale_q)
@@ -319,6 +324,7 @@ module tag_pointer_reset_pair #(
     `SAME_SCHED(offer_check_q)
     `SAME_SCHED(ev_valid_q)
     `SAME_SCHED(ev_ch_q)
+    `SAME_SCHED(ev_onehot_q)
     `SAME_SCHED(ev_rd_q)
     `SAME_SCHED(ev_old_rd_q)
     `SAME_SCHED(ev_charge_q)
@@ -326,7 +332,7 @@ module tag_pointer_reset_pair #(
     `SAME_SCHED(ev_sop_q)
     `SAME_SCHED(ev_tag_rd_q)
     `SAME_SCHED(evd_valid_q)
-    `SAME_SCHED(evd_ch_q)
+    `SAME_SCHED(evd_onehot_q)
     `SAME_SCHED(evd_old_rd_q)
     `SAME_SCHED(trd_en_q)
     `SAME_SCHED(trd_addr_q)
