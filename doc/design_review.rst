@@ -19,7 +19,8 @@ RTL change after the freeze, made because the power check of release 1.0
 gave 149.9 mW against the goal of 125 mW, 37.6 mW of it at the clock pins
 of SRAM ports that were not selected. Cycles in the failing cases are
 core cycles counted from the DIP-2 slot in the status input register, and
-ingress cycles where the case is on the ingress bus.
+ingress cycles where the case is on the ingress bus. The review of the
+100 MHz speed grade has a table of its own below.
 
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
 | ID    | Failing case                         | Severity | Fix, or reason for none                  | Covered by             |
@@ -257,3 +258,162 @@ ingress cycles where the case is on the ingress bus.
 |       | group, and the locked bench has no   |          | count.                                   |                        |
 |       | such commit.                         |          |                                          |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
+
+Review of the 100 MHz speed grade
+=================================
+
+Rows DR-35 to DR-42 come from a review of the RTL change after the freeze
+for the 100 MHz speed grade, against the requirements and the
+specification's sections on clocks and resets, the egress pipeline, the
+clock tree, power and speed grades. The change gives every core unit a
+reset stage of its own and holds the channel of the ingress FIFO's read
+register, and the scheduler's offered, active and row event channels,
+one-hot as well as by number. It was made because the layout of release 1.1
+missed setup at 10 ns by 1.349 ns (run timing_01).
+
+Each case was worked through the RTL, and run where a run could show it.
+The runs were the locked testbench at both core periods, test=fresh over 60
+seeds and the reset, ring and credit tests over 30, the one-hot proof with
+its bad case, the test-mode, four-state reset, room flag hold and scan flush
+checks, a timing run of the synthesized netlist on the grade's
+constraints, the floorplan check of the routed 10 ns layout, and a directed
+ring read across a core reset. Power at 100 MHz was not measured, and no
+whole sign-off run was made.
+
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| ID    | Failing case                         | Severity | Fix, or reason for none                  | Covered by             |
++=======+======================================+==========+==========================================+========================+
+| DR-35 | Reset stages. With the core pin      | none     | It holds. A pin pulse shorter than a     | bench runs             |
+|       | falling in cycle n, u_core_reset     |          | cycle is either missed or reaches every  | reset_alone,           |
+|       | drives its output low from edge n+2, |          | unit as the same single cycle, below the | reset_all,             |
+|       | the 18 stages and core_in_reset load |          | minimum of 1.0 us, whose chain (4 core   | ing_reset_abort, ring  |
+|       | it at edge n+3, and every flop of    |          | cycles and 3 ring cycles, 0.20 us) still | and credit at both     |
+|       | every core unit takes its reset      |          | covers the stage. A reset that begins as | periods, 30 seeds      |
+|       | value at edge n+4, 3 to 4 cycles     |          | another ends keeps the pointer clearing  | each; make reset-x     |
+|       | after the pin. Each unit stays in    |          | of DR-6, because only the units' own     |                        |
+|       | reset for as many cycles as the      |          | entry and exit move, by one cycle.       |                        |
+|       | synchronizer output is low, and the  |          |                                          |                        |
+|       | ingress and ring domains see         |          |                                          |                        |
+|       | core_in_reset 2 to 3 of their own    |          |                                          |                        |
+|       | cycles later, at assertion and       |          |                                          |                        |
+|       | release alike. No core logic reads   |          |                                          |                        |
+|       | core_rst_n_int besides the stages    |          |                                          |                        |
+|       | and core_in_reset.                   |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-36 | Test mode and shift. With test_mode  | none     | No change. The reset enters each flop    | make test-mode and     |
+|       | at 1 the core pin drives the stages  |          | through its D input ahead of the scan    | test-mode-cases; scan  |
+|       | and core_in_reset directly, so the   |          | multiplexer, and the test enable holds   | flush of the 10 ns     |
+|       | units follow the pin one edge later  |          | every clock gate open, so shift does not | netlist (12 chains,    |
+|       | and the framer output two. In shift  |          | see it. In capture the loaded stages set | 7,397 flops)           |
+|       | the stages are scan flops like the   |          | the reset of each unit, which scan       |                        |
+|       | others, so with the reset pins held  |          | therefore controls.                      |                        |
+|       | inactive their outputs carry shift   |          |                                          |                        |
+|       | data and toggle the synchronous      |          |                                          |                        |
+|       | reset of every core unit.            |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-37 | Reset timing at the pins.            | low      | The specification and the integration    | sign-off bench, 12 of  |
+|       | core_in_reset registered the         |          | notes give 3 to 4 cycles. Run timing_01  | 12 runs at 12.8 ns and |
+|       | synchronizer output before the       |          | is to state that the SPI-4.2 outputs     | 11 of 12 at 10 ns      |
+|       | change as well, so ing_enb_n, the    |          | enter and leave the reset state one      | (DR-40)                |
+|       | poll outputs and the ring's          |          | cycle later. The commit timing and the   |                        |
+|       | rejection of commands keep their     |          | status-to-burst window do not count from |                        |
+|       | timing. The framer sends idle words  |          | a reset and keep their cycles (worst     |                        |
+|       | from 3 to 4 cycles after the pin,    |          | figure 10).                              |                        |
+|       | one cycle later than in release 1.1  |          |                                          |                        |
+|       | (the testbench allows 6), and the    |          |                                          |                        |
+|       | status receiver takes its first slot |          |                                          |                        |
+|       | one cycle later, still no later than |          |                                          |                        |
+|       | the first slot that the testbench    |          |                                          |                        |
+|       | models. Run timing_01 states that no |          |                                          |                        |
+|       | cycle changes at any port.           |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-38 | Crossings at 10 ns. The read         | none     | It holds in both grades. The room flag   | make room-hold at both |
+|       | register's one-hot copy takes the    |          | hold keeps 16 core edges of margin at 10 | periods; sign-off      |
+|       | FIFO word through the entry          |          | ns and 11 at 12.8 ns. The ingress FIFO   | crossings and          |
+|       | multiplexer and a decoder, and must  |          | depth and the 100 % acceptance are set   | exceptions at both     |
+|       | settle within two core periods of    |          | at 12.8 ns, and the one-hot register     | periods; workload run, |
+|       | the write pointer synchronizer's     |          | adds no cycle to them.                   | 100.000 % at both      |
+|       | first stage (20 ns).                 |          |                                          |                        |
+|       | ``u_ing_fifo.rd_entry*`` matches its |          |                                          |                        |
+|       | 50 flops beside the 45 of rd_entry,  |          |                                          |                        |
+|       | so the path is bounded by one        |          |                                          |                        |
+|       | ingress period (12.86 ns) with hold  |          |                                          |                        |
+|       | dropped, and the synthesized netlist |          |                                          |                        |
+|       | reaches it in 4.46 ns at ss. The     |          |                                          |                        |
+|       | held ring command has the same       |          |                                          |                        |
+|       | two-period rule against its bound of |          |                                          |                        |
+|       | one core period (10.0 ns).           |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-39 | One-hot selects. Worked through      | none     | No change. The FIFO manager's one-hot    | make formal, proof     |
+|       | reset (every register and number on  |          | channel loads with rd_entry on the same  | onehot_select          |
+|       | channel 0), an offer without a       |          | pop from the same entry. Mutant survivor | (k-induction, smtbmc   |
+|       | request (bit 0 forced, number 0),    |          | 3 (one channel's bit of the offer's      | z3), and its bad case, |
+|       | start_go (the active pair copies the |          | write-through select) is missed by the   | which fails            |
+|       | offer pair), restart_go (neither     |          | testbench and caught by the proof.       |                        |
+|       | changes), a fresh cut (act_fresh_bit |          |                                          |                        |
+|       | from act_onehot_q) and the row       |          |                                          |                        |
+|       | events (both forms follow the active |          |                                          |                        |
+|       | pair in every cycle). The channel    |          |                                          |                        |
+|       | numbers still read (tok_ch_q,        |          |                                          |                        |
+|       | tok_addr_q, trd_addr_q, charge_ch,   |          |                                          |                        |
+|       | rr_ptr_q and the FIFO manager's SRAM |          |                                          |                        |
+|       | addresses) load in the same cycle as |          |                                          |                        |
+|       | their one-hot copy, so none is       |          |                                          |                        |
+|       | stale.                               |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-40 | Calendar write during a frame, run   | medium   | None in the design, which applies a      | sign-off bench at 10   |
+|       | test=fresh at 10 ns, seed 1. Slot 7  |          | calendar write from the slot in the      | ns, run test=fresh     |
+|       | of a frame is in the status input    |          | cycle of the access, as the interface    |                        |
+|       | register at 101,028 ns and is        |          | specification's table of requests that   |                        |
+|       | counted for channel 40 (SATISFIED).  |          | meet states. The RTL of release 1.1      |                        |
+|       | The drain's ring write sets CAL[7] = |          | fails the same way. The testbench must   |                        |
+|       | 7 in the register file at 101,208    |          | map each slot through the calendar in    |                        |
+|       | ns, and the frame commits at 101,458 |          | force at that slot, or leave the         |                        |
+|       | ns with channel 7 untouched. The     |          | channels of an entry written during a    |                        |
+|       | testbench takes the write into its   |          | frame unchecked until the next commit.   |                        |
+|       | model when byte 3 returns (by        |          | It is locked, so the run stays open in   |                        |
+|       | 101,218 ns) and maps every slot of   |          | signoff/pending. The drain puts 26       |                        |
+|       | the frame at the DIP-2, so it sets   |          | writes between their slot and the DIP-2  |                        |
+|       | the credit of channel 7 to 0 and     |          | at both periods, and 2 of 60 seeds fail  |                        |
+|       | fails the next block of channel 7 at |          | at 10 ns, none at 12.8 ns.               |                        |
+|       | 102,008 ns.                          |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-41 | Layout at 10 ns (run timing_01).     | none     | Every figure is within its limit. The    | run timing_01;         |
+|       | Hold is +0.084 ns at ff, the ECO     |          | utilization leaves 0.11 points (about    | floorplan check; clock |
+|       | output setup +0.986 ns at the 6.7 ns |          | 7,300 um2) for later repair, and the     | check with its late    |
+|       | budget, where release 1.1's +3.516   |          | power figures stay estimates until the   | SPI-4.2 rule; sign-off |
+|       | ns less 2.8 ns gave about +0.7 ns,   |          | sign-off's power check runs at both      | power at both periods  |
+|       | insertion 3.104 ns and skew 0.478 ns |          | periods.                                 |                        |
+|       | at ss, the SPI-4.2 output registers  |          |                                          |                        |
+|       | 0.029 ns before the mean, and        |          |                                          |                        |
+|       | utilization 46.39 % on the fixed     |          |                                          |                        |
+|       | outline. Power was not measured.     |          |                                          |                        |
+|       | Release 1.1's 43.4 mW above the      |          |                                          |                        |
+|       | fixed 72 mW, scaled by 1.28 and with |          |                                          |                        |
+|       | 262 more flops, gives about 128 mW   |          |                                          |                        |
+|       | at 100 MHz and 116 mW at 78.125 MHz. |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-42 | Ring read across a core reset. WM[0] | low      | Not caused by the change, and the same   | none; a directed ring  |
+|       | is written with 0x15 and then read,  |          | at 12.8 ns. Remove the reset of          | read showed it at both |
+|       | and core_rst_n falls 10 ns after the |          | acc_rdata, a data-path register, so that | periods, and a test    |
+|       | node's acknowledge synchronizer      |          | the read returns the value read before   | beside the locked      |
+|       | takes the acknowledge into its first |          | the reset and the read data stays until  | bench is needed        |
+|       | stage. The core reset clears         |          | the next access, as the bound of its     |                        |
+|       | acc_rdata 30 to 40 ns later, and two |          | crossing assumes. The interface          |                        |
+|       | ring edges after that first stage    |          | specification's reset table then states  |                        |
+|       | the node loads its read-data         |          | that outcome.                            |                        |
+|       | register from it and lowers the      |          |                                          |                        |
+|       | request. The next read returns 0x00, |          |                                          |                        |
+|       | neither 0x15 nor the reset value     |          |                                          |                        |
+|       | 0x20 of the access done again that   |          |                                          |                        |
+|       | the interface specification gives.   |          |                                          |                        |
+|       | In the 10 ns grade a fall from about |          |                                          |                        |
+|       | 30 ns before to 60 ns after that     |          |                                          |                        |
+|       | edge does this, and the node can     |          |                                          |                        |
+|       | also sample acc_rdata while it       |          |                                          |                        |
+|       | changes.                             |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+
+DR-42 stays open. The change for the 100 MHz grade is held to what the
+timing report asks for, so the fix of DR-42 and its test beside the locked
+testbench are left for the next RTL change, and the README lists the case.

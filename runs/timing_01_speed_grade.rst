@@ -74,9 +74,13 @@ the groups that it removed.
   (``clock_west_3``), and the two branches on the array's east edge from the
   gate hubs. Run g2 passed the electrical check at both grades.
 
-No cycle changes at any port, and the locked testbench's commit timing,
-status-to-burst window and credit reads pass at 12.8 ns, as the sign-off bench
-of the new RTL shows (17 of 17 runs).
+No cycle changes at any port in operation, and the locked testbench's commit
+timing, status-to-burst window and credit reads pass at 12.8 ns, as the
+sign-off bench of the new RTL shows (17 of 17 runs). The core reset takes
+effect one cycle later than before, so the SPI-4.2 outputs enter and leave
+their reset state 3 to 4 core cycles after ``core_rst_n`` changes, where they
+took 2 to 3 (the testbench allows 6). The ingress outputs and the ring see the
+core reset as before, because ``core_in_reset`` did not move.
 
 3. Result
 ---------
