@@ -252,7 +252,7 @@ ingress cycles where the case is on the ingress bus. The review of the
 |       | be tested.                           |          | known weakness.                          |                        |
 +-------+--------------------------------------+----------+------------------------------------------+------------------------+
 | DR-34 | The credit table's load term of one  | low      | The mutant survives the sign-off's draw  | make gates-cases       |
-|       | channel inverted changes only a      |          | (survivor 8). A unit test of the table   | (one-channel load      |
+|       | channel inverted changes only a      |          | (survivor 9). A unit test of the table   | (one-channel load      |
 |       | commit that touches that channel and |          | commits to each channel alone and        | case)                  |
 |       | none of the other three of its       |          | catches it, outside the sign-off's       |                        |
 |       | group, and the locked bench has no   |          | count.                                   |                        |

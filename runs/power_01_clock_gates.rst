@@ -70,8 +70,8 @@ Register file (gated since 1.0)    core_clk   1,955  0.29        a ring write
 3. Runs
 -------
 
-Each run rebuilt the layout from synthesis in the build folder
-/var/cache/ajman_agg/build with ``make final gds`` on 8 threads. The sign-off
+Each run rebuilt the layout from synthesis in the checkout's build folder
+(``build/``) with ``make final gds`` on 8 threads. The sign-off
 command ran ``--only power,clocks,slack,electrical`` (and ``antenna,routing``
 from the second run on), and the project's clock check ran on each layout.
 
