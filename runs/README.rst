@@ -58,10 +58,15 @@ signoff_06 base         routed    +1.451        n/a           0.000  +0.079   1 
 signoff_06 ECO          ECO       +1.450        n/a           0.000  +0.079   1     0       0.498     45.91%
 signoff_07 base release routed    +1.451        n/a           0.000  +0.079   1     0       0.498     45.91%
 signoff_07 ECO release  ECO       +1.450        n/a           0.000  +0.079   1     0       0.498     45.91%
+timing_01 t0 at 10 ns   routed    -1.349        n/a           -671.4 +0.079   n/a   n/a     0.498     45.91%
+timing_01 try1 10 ns    routed    +0.531        n/a           0.000  +0.090   n/a   n/a     0.518     46.22%
+timing_01 g2 west tree  routed    +0.758        n/a           0.000  +0.088   17    0       0.529     46.39%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
-last round of global routing. The route_04 row gives the figures of a
+last round of global routing. The timing_01 rows give the slack at the 10 ns
+period of the 100 MHz grade: t0 is release 1.1's layout timed by the sign-off
+command, try1 and g2 the layout's own figures. The route_04 row gives the figures of a
 partial sign-off run (setup at ss and hold over every corner) in place of
 the layout's own. Runs that were stopped or judged at global routing give
 the overflow before the router's last passes.
@@ -99,6 +104,7 @@ signoff_05_release.rst             Release run: SIGNOFF PASS on both revisions
 power_01_clock_gates.rst           SRAM port gates with a late select, register gates
 verif_02_survivors_power.rst       Survivor 99 proved, 9 and 109 listed, room flag test
 signoff_07_release.rst             Release 1.1: whole run and release run, both PASS
+timing_01_speed_grade.rst          RTL and tree changes for 10 ns, testbench race at 10 ns
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
