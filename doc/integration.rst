@@ -296,7 +296,9 @@ File                               Contents
 ``ajman_agg.v``                    routed netlist, without taps and fill
 ``ajman_agg_<corner>.spef``        parasitics of the routed layout, one for each corner
 ``ajman_agg_<mode>.sdc``           constraints of each mode (func, shift), as read on the
-                                   routed layout
+                                   routed layout, with ``core_clk`` at 10.0 ns
+``ajman_agg_func_78.sdc``          constraints of the func mode of the 78.125 MHz grade,
+                                   with ``core_clk`` at 12.8 ns
 =================================  ==========================================================
 
 The timing models rest on the items below, and a figure that the top
@@ -320,6 +322,10 @@ derives from them is only as good as the weakest of these.
   the block's arcs.
 * The models cover the functional mode. Scan shift is timed from the
   netlist, the SPEF and ``ajman_agg_shift.sdc``.
+* The models hold no clock period, so one set serves both speed grades. The
+  grade is chosen by the constraint file, ``ajman_agg_func.sdc`` for
+  100 MHz or ``ajman_agg_func_78.sdc`` for 78.125 MHz, which differ only in
+  the period of ``core_clk`` and the crossing bounds of one core period.
 
 The constraint files are written on the routed layout with all three corners
 loaded, with the driving cells and loads of the specification. Their port

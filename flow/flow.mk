@@ -307,6 +307,15 @@ $(5)/$(TOP)_%.lib $(5)/work/clock_to_output_%.tsv: $(5)/$(TOP)_%.spef $(2) $(or 
 	  VIEW_SPEF=$$(abspath $$<) VIEW_SDC=$(abspath $(or $(8),$(VIEW_SDC))) \
 	  SPI_OUTPUT_BUDGET_NS=$(6) SPI_INPUT_BUDGET_NS=$(7))
 
+# The func constraints of the 78.125 MHz grade, beside those of the
+# layout's 100 MHz grade
+$(5)/$(TOP)_func_78.sdc: $(foreach c,$(VIEW_CORNERS),$(5)/$(TOP)_$(c).spef) $(2) $(or $(8),$(VIEW_SDC)) \
+    flow/views.tcl $(LATE_COMMON)
+	$$(call view_session,constraints,$(5),constraints_func_78,VIEW_MODE=func VIEW_NAME=func_78 \
+	  CORE_PERIOD_NS=12.8 VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  VIEW_SPEFS="$(foreach c,$(VIEW_CORNERS),$(abspath $(5)/$(TOP)_$(c).spef))" VIEW_DB=$(abspath $(2)) \
+	  VIEW_SDC=$(abspath $(or $(8),$(VIEW_SDC))) SPI_OUTPUT_BUDGET_NS=$(6) SPI_INPUT_BUDGET_NS=$(7))
+
 $(5)/$(TOP)_%.sdc: $(foreach c,$(VIEW_CORNERS),$(5)/$(TOP)_$(c).spef) $(2) $(or $(8),$(VIEW_SDC)) \
     flow/views.tcl $(LATE_COMMON)
 	$$(call view_session,constraints,$(5),constraints_$$*,VIEW_MODE=$$* VIEW_CORNERS="$(VIEW_CORNERS)" \
@@ -325,7 +334,7 @@ $(5)/$(TOP).v: $(3)
 	cp $$< $$@
 
 $(5)/logs/views.ok: $(foreach c,$(VIEW_CORNERS),$(5)/$(TOP)_$(c).lib $(5)/$(TOP)_$(c).spef) \
-                    $(foreach m,$(VIEW_MODES),$(5)/$(TOP)_$(m).sdc) \
+                    $(foreach m,$(VIEW_MODES),$(5)/$(TOP)_$(m).sdc) $(5)/$(TOP)_func_78.sdc \
                     $(5)/$(TOP).lef $(5)/$(TOP).gds $(5)/$(TOP).v
 	$$(call view_session,check_model,$(5),check_model,VIEW_LEF=$(abspath $(5)/$(TOP).lef) \
 	  VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_LIBS="$(foreach c,$(VIEW_CORNERS),$(abspath $(5)/$(TOP)_$(c).lib))" \
@@ -334,6 +343,8 @@ $(5)/logs/views.ok: $(foreach c,$(VIEW_CORNERS),$(5)/$(TOP)_$(c).lib $(5)/$(TOP)
 	  VIEW_SDC=$(abspath $(5)/$(TOP)_func.sdc) $(call view_netlist_variables,$(5)))
 	$$(call view_session,check_netlist,$(5),check_netlist_shift,VIEW_MODE=shift \
 	  VIEW_SDC=$(abspath $(5)/$(TOP)_shift.sdc) $(call view_netlist_variables,$(5)))
+	$$(call view_session,check_netlist,$(5),check_netlist_func_78,VIEW_MODE=func CORE_PERIOD_NS=12.8 \
+	  VIEW_SDC=$(abspath $(5)/$(TOP)_func_78.sdc) $(call view_netlist_variables,$(5)))
 	@touch $$@
 
 .PHONY: $(1)

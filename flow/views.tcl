@@ -121,6 +121,7 @@ if {$step eq "abstract"} {
 # every corner loaded, so that one pin serves them all.
 if {$step eq "constraints"} {
   set mode $::env(VIEW_MODE)
+  set name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $mode}]
   set ::env(SIGNOFF_MODE) $mode
   set corners $::env(VIEW_CORNERS)
   read_corner_views $corners
@@ -130,7 +131,7 @@ if {$step eq "constraints"} {
   }
   set ::env(FLOW_SDC) $::env(VIEW_SDC)
   read_tree_constraints
-  set written $work_dir/${top}_$mode.sdc
+  set written $work_dir/${top}_$name.sdc
   write_sdc $written
 
   # The driving cells name the first corner's library, which a session of
@@ -142,7 +143,7 @@ if {$step eq "constraints"} {
     }
     lappend lines $line
   }
-  write_text $view_dir/${top}_$mode.sdc [join $lines "\n"]
+  write_text $view_dir/${top}_$name.sdc [join $lines "\n"]
 }
 
 # ----------------------------------------------------------------------
