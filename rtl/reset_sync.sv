@@ -19,7 +19,14 @@ module reset_sync (
   );
 
   // Test mode hands the raw pin to the domain, so scan controls every reset.
-  assign rst_n = test_mode ? rst_pin_n : rst_sync_n;
+  // The bypass is a kit multiplexer, because synthesis built it with a
+  // consensus term that kept the asynchronous pin in the functional cone.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (rst_sync_n),
+    .A1 (rst_pin_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
   // registered reset state, seen by the other domains
   always_ff @(posedge clk) begin
