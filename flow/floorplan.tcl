@@ -18,6 +18,14 @@ read_verilog $::env(NETLIST)
 link_design ajman_agg
 read_constraints
 
+# The reset bypass multiplexers stay as synthesized, so that no repair
+# rebuilds one into logic that keeps its asynchronous pin in the cone
+set bypass_cells [get_cells *u_bypass]
+if {[llength $bypass_cells] != 3} {
+  error "floorplan: [llength $bypass_cells] reset bypass multiplexers found, 3 expected"
+}
+set_dont_touch $bypass_cells
+
 # ----------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------

@@ -12,8 +12,9 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 # Fences
 # ----------------------------------------------------------------------
 
-# Registers found by name stay inside a box, while other cells may enter it
-proc fence {name x0 y0 x1 y1 patterns} {
+# Registers found by name stay inside a box, while other cells may enter it.
+# Registers that match an exception stay outside.
+proc fence {name x0 y0 x1 y1 patterns {exceptions {}}} {
   set members {}
   foreach pattern $patterns {
     set found 0
@@ -26,6 +27,18 @@ proc fence {name x0 y0 x1 y1 patterns} {
     if {$found == 0} {
       error "no register matches $pattern"
     }
+  }
+  foreach pattern $exceptions {
+    set kept {}
+    foreach inst $members {
+      if {![string match $pattern [$inst getName]]} {
+        lappend kept $inst
+      }
+    }
+    if {[llength $kept] == [llength $members]} {
+      error "no register of fence $name matches the exception $pattern"
+    }
+    set members $kept
   }
   set region [odb::dbRegion_create [block] $name]
   $region setRegionType INCLUSIVE
@@ -98,7 +111,7 @@ proc add_input_logic {group} {
 set ingress_mid [expr {($core_y0 + $core_y1) / 2.0}]
 fence ingress_registers $core_x0 [expr {$ingress_mid - $ingress_fence_height / 2.0}] \
   [expr {$array_x0 - $macro_halo}] [expr {$ingress_mid + $ingress_fence_height / 2.0}] \
-  $ingress_register_names
+  $ingress_register_names $ingress_register_exceptions
 set ingress_group [[block] findGroup ingress_registers]
 puts "fence ingress_registers: [add_input_logic $ingress_group] cells of input logic"
 set area 0.0

@@ -112,6 +112,10 @@ set spi_register_names      {u_tx_framer.tdat_q* u_tx_framer.tctl_q* u_stat_rx.t
 # its logic packed that mouth to 148 % of the routing capacity.
 set ingress_fence_height    1000.0
 set ingress_register_names  {u_ing_rx.* u_poll_arb.* u_room_sync.* u_ing_fifo.*}
+# The one-hot channel of the FIFO's read register feeds the FIFO manager's
+# channel state, 2 mm east, so it is placed there, and 6 channel bits cross
+# the array in place of 50.
+set ingress_register_exceptions {u_ing_fifo.rd_entry_onehot*}
 set south_register_names    {u_ring_node.* u_ring_reset.* u_ring_sees_core.* u_reg_cdc.req*
                              u_reg_cdc.read_data* u_reg_cdc.u_ack_sync.*}
 set eco_band_height         100.0
