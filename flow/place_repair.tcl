@@ -16,8 +16,9 @@ estimate_parasitics -placement
 
 buffer_ports
 
-# Ports held by case analysis get no buffer from buffer_ports, so the
-# test ports get theirs one by one, placed at the port
+# Ports held by case analysis get no buffer from buffer_ports, nor do the
+# reset pins, which reach their dont_touch bypass multiplexers. These ports
+# get theirs one by one, placed at the port.
 proc port_location {name} {
   lassign [core_box] x0 y0 x1 y1
   set box [[lindex [[[block] findBTerm $name] getBPins] 0] getBBox]
@@ -26,7 +27,7 @@ proc port_location {name} {
   return [list [expr {min(max($x, $x0 + 2.0), $x1 - 2.0)}] [expr {min(max($y, $y0 + 2.0), $y1 - 2.0)}]]
 }
 
-foreach port [get_ports [concat $test_input_ports $test_output_ports]] {
+foreach port [get_ports [concat $test_input_ports $reset_input_ports $test_output_ports]] {
   set name [get_full_name $port]
   set buffer [insert_buffer -buffer_cell $port_buffer -net $name \
     -location [port_location $name] -buffer_name test_port]

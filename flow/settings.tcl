@@ -94,6 +94,7 @@ set tap_distance            14.0
 
 set scan_chain_max          900
 set test_input_ports        {scan_in[*] scan_en test_mode}
+set reset_input_ports       {core_rst_n ing_rst_n ring_rst_n}
 set test_output_ports       {scan_out[*]}
 set port_buffer             sky130_fd_sc_hd__buf_2
 set scan_and_master         sky130_fd_sc_hd__and2_1
