@@ -61,6 +61,9 @@ signoff_07 ECO release  ECO       +1.450        n/a           0.000  +0.079   1 
 timing_01 t0 at 10 ns   routed    -1.349        n/a           -671.4 +0.079   n/a   n/a     0.498     45.91%
 timing_01 try1 10 ns    routed    +0.531        n/a           0.000  +0.090   n/a   n/a     0.518     46.22%
 timing_01 g2 west tree  routed    +0.758        n/a           0.000  +0.088   17    0       0.529     46.39%
+timing_01 g3 kit mux    routed    n/a           n/a           n/a    n/a      158   1,859   n/a       n/a
+timing_01 g4 one-hot    routed    +0.333        n/a           0.000  +0.095   13    0       0.527     46.35%
+timing_01 g5 port bufs  routed    +0.417        n/a           0.000  +0.088   1     0       0.515     46.17%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the

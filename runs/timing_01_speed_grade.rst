@@ -142,13 +142,34 @@ SATISFIED value and failed the next block of channel 7. The testbench is
 locked, so the run stands open in signoff/pending with this cause, with the
 coverage and mutant checks at 10 ns that need it.
 
-The mutant draw also moved with the RTL change. At 12.8 ns the general draw
-caught 25 of 30 (at least 26), with survivors 3 (one channel's bit of the
-offer select of a head tag written through) and 14 (the reset synchronizer's
-test-mode bypass) new. Survivor 14 is caught by ``make test-mode`` and its
-bad case. Survivor 3 is observable but needs the offered channel and its
-first tag write in one cycle, which the testbench's traffic never gives.
-Both stand in signoff/pending.
+The mutant draw also moved with the RTL change. With the first form of the
+change the general draw caught 25 of 30 (at least 26). Survivor 3 (one
+channel's bit of the offer select of a head tag written through) is
+observable but needs the offered channel and its first tag write in one
+cycle, which the testbench's traffic never gives; the proof
+``tests/formal/onehot_select`` and its bad case catch it. Survivor 14 was the
+reset synchronizer's test-mode bypass, seen only with ``test_mode`` high;
+``make test-mode`` and its bad case catch it. That bypass is now a kit
+multiplexer (section 6 below), so the draw took another mutant in its
+place, and the check passes with 26 of 30 (survivors 3, 5, 9 and 19).
+
+6. Reset bypass as a kit multiplexer
+------------------------------------
+
+The first whole run of the 10 ns layout (commit 25d84bd) failed the
+sign-off's crossings check::
+
+    fail reset/core_rst_n: ring_rst_n to u_reg_cdc.read_data[0]: stage 1 of 2 (u_reg_cdc.read_data[0]) must feed one flip-flop of its own clock and nothing else
+
+Synthesis at 10 ns had built the ring reset's test-mode bypass
+(``test_mode ? rst_pin_n : rst_sync_n``) as one a222oi cell with the
+consensus term ``rst_pin_n & rst_sync_n``. With ``test_mode`` held at 0 that
+term changes nothing, but it keeps the asynchronous pin in the cone of every
+ring register, which the structural check reads as a pin that enters the
+domain without its synchronizer. The bypass of each reset is now an
+instantiated ``sky130_fd_sc_hd__mux2_1`` in ``reset_sync``, which synthesis
+keeps, and the floorplan stage sets the three of them dont_touch, so that
+no repair rebuilds them.
 
 5. Not checked here
 -------------------
@@ -156,3 +177,37 @@ Both stand in signoff/pending.
 The figures of this record come from the sign-off command's timing group and
 the project's own checks on runs g2 and its ECO, not from a whole sign-off
 run. Power at 100 MHz was not measured in these runs.
+
+7. The layout of the release candidate
+--------------------------------------
+
+With the kit multiplexers, the next layout (run g3, commit fac9e4f) overflowed
+158 tracks at global routing, at the mouth of the middle write channel
+(x 303 to 317 um, y 1152 to 1242 um, the place of runs/route_03), and the
+router ended with 1,859 violations. The placement showed why the margin there
+was gone. The FIFO manager's channel state (``wr_q``, 350 flops) stands in
+the northeast cluster at x 2,061 to 2,356 um, while the ingress fence held the
+new one-hot read register at x 214 to 288 um, so 50 one-hot nets crossed the
+array from the west region beside the write bus. The one-hot register now
+stays out of the ingress fence and is placed by its loads, so 6 channel bits
+cross in its place (run g4: 13 tracks of overflow, 0 router violations).
+
+Run g4 then failed the sign-off's electrical check on one port::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_rst_n
+
+The layout's ``buffer_ports`` leaves a port whose load is a dont_touch cell
+(RSZ-0085 for all three reset pins), and repair had buffered the other two
+for their wire. The reset pins now get their buffers one by one, as the test
+ports do. Run g5 (commit 9f9dbfa) routed with 1 track of overflow at global
+routing and 0 violations, at 46.17 % utilization, and passed the sign-off's
+timing group and crossings check at 10 ns (t5). Its worst setup paths at
+10 ns, ss, func are these::
+
+    Startpoint: u_fifo_mgr.walk_active$_SDFFE_PP0P_    Endpoint: u_fifo_mgr.wr_q[19][6]$_SDFFE_PP0P_    0.5725   slack (MET)
+    Startpoint: u_fifo_mgr.walk_active$_SDFFE_PP0P_    Endpoint: u_fifo_mgr.wr_q[22][6]$_SDFFE_PP0P_    0.5898   slack (MET)
+    Startpoint: u_stat_rx.entry_q[4]$_DFFE_PP_         Endpoint: u_stat_rx.stage_q[42]$_DFFE_PP_        0.6027   slack (MET)
+
+and 353 endpoints lie under +1.0 ns, none under +0.5 ns. The project's clock
+check read insertion 3.237 ns and skew 0.554 ns at ss on run g5. The whole
+sign-off of commit 9f9dbfa is recorded in runs/signoff_08.
