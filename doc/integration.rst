@@ -20,10 +20,10 @@ and meets the tighter SPI-4.2 budgets, and it keeps the outline, the clock
 tree, the SRAM placement, the power grid and every other pin of the base
 revision.
 
-The figures below come from the release 1.1 run signoff_07 of commit
-cd2cbb3 (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout,
-both revisions), unless a table names another run. The pin positions are
-those of run signoff_04, which release 1.1 keeps. The hand-off sets are built by ``make views`` and
+The figures below come from the whole run signoff_08 of commit 9f9dbfa
+(``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, both
+revisions at both speed grades), unless a table names another run. The pin
+positions are those of run signoff_04, which releases 1.1 and 1.2 keep. The hand-off sets are built by ``make views`` and
 ``make eco-views`` from the routed database of each revision.
 
 Outline and pins
@@ -119,7 +119,7 @@ Pin           Clock of                         Period      Edge
 In scan shift every clock pin carries the 20 MHz shift clock.
 
 The insertion delay of each clock at each corner is given below, from the
-project's clock-tree check of run signoff_07 in functional mode, with
+project's clock-tree check of run signoff_08 in functional mode, with
 parasitics extracted by the kit's rules for each corner and without
 derates. The check counts from the input of the
 ``sky130_fd_sc_hd__clkbuf_8`` that the constraints place at every clock
@@ -129,15 +129,15 @@ unchanged, cell by cell and wire by wire, so its figures are the same.
 ============  =============  ==========  ==========  ==========  ==========
 Clock         Corner         Earliest    Latest      Mean        Skew
 ============  =============  ==========  ==========  ==========  ==========
-``core_clk``  ss_100C_1v60   2.725 ns    3.205 ns    2.975 ns    0.480 ns
-``core_clk``  tt_025C_1v80   1.486 ns    1.793 ns    1.652 ns    0.307 ns
-``core_clk``  ff_n40C_1v95   0.990 ns    1.210 ns    1.111 ns    0.221 ns
-``ing_clk``   ss_100C_1v60   1.707 ns    2.067 ns    1.838 ns    0.360 ns
-``ing_clk``   tt_025C_1v80   0.939 ns    1.116 ns    1.011 ns    0.177 ns
-``ing_clk``   ff_n40C_1v95   0.612 ns    0.730 ns    0.665 ns    0.118 ns
-``ring_clk``  ss_100C_1v60   0.895 ns    0.910 ns    0.903 ns    0.014 ns
-``ring_clk``  tt_025C_1v80   0.503 ns    0.513 ns    0.508 ns    0.009 ns
-``ring_clk``  ff_n40C_1v95   0.337 ns    0.343 ns    0.340 ns    0.007 ns
+``core_clk``  ss_100C_1v60   2.683 ns    3.237 ns    2.982 ns    0.554 ns
+``core_clk``  tt_025C_1v80   1.471 ns    1.800 ns    1.659 ns    0.329 ns
+``core_clk``  ff_n40C_1v95   0.988 ns    1.227 ns    1.119 ns    0.238 ns
+``ing_clk``   ss_100C_1v60   1.651 ns    2.016 ns    1.882 ns    0.365 ns
+``ing_clk``   tt_025C_1v80   0.913 ns    1.093 ns    1.031 ns    0.180 ns
+``ing_clk``   ff_n40C_1v95   0.602 ns    0.710 ns    0.672 ns    0.107 ns
+``ring_clk``  ss_100C_1v60   1.047 ns    1.148 ns    1.128 ns    0.102 ns
+``ring_clk``  tt_025C_1v80   0.576 ns    0.632 ns    0.623 ns    0.055 ns
+``ring_clk``  ff_n40C_1v95   0.381 ns    0.420 ns    0.415 ns    0.038 ns
 ============  =============  ==========  ==========  ==========  ==========
 
 The ``core_clk`` insertion and skew lie within the specification's 3.5 ns
@@ -202,13 +202,15 @@ Net       Stubs                        Centres (um)                       Pitch
 ========  ===========================  =================================  ===========
 
 The SRAMs take their ``vccd1`` and ``vssd1`` from the same nets inside the
-block. The static IR drop measured by run signoff_07, with each SRAM taken at
+block. The static IR drop measured by run signoff_08, with each SRAM taken at
 8 mW and ideal supplies at the stubs of each net, is 0.33 % of the supply on
-``VPWR`` and 0.32 % on ``VGND`` at the worst point (at ``u_data_5``),
+``VPWR`` and 0.32 % on ``VGND`` at the worst point (at ``u_data_5``) at
+78.125 MHz, and 0.35 % and 0.34 % at 100 MHz,
 against the specification's 3 %. The drop of the chip's grid up to the stubs
 adds to the block's own, so the top must keep its share within the chip's
-budget. The same run measured 115.4 mW at tt on the sustained workload
-(149.9 mW at release 1.0, before the SRAM port gates). Both figures rest on
+budget. The same run measured 117.7 mW at 78.125 MHz and 125.3 mW at 100 MHz
+at tt on the sustained workload (115.4 mW at release 1.1, 149.9 mW at
+release 1.0, before the SRAM port gates). Both figures rest on
 the SRAMs' typical view and a fixed macro power, so they are estimates.
 
 Resets
@@ -251,13 +253,15 @@ Test
 Every flop is a scan flop, and the chains are stitched by location in the
 layout. Each chain holds flops of one clock domain only and never ends on the
 first stage of a synchronizer. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. The chains of run signoff_07 are listed below.
+``scan_out[k]``. The chains of run signoff_08 are listed below.
 
 ===========  ============  ==============
 Chains       Clock         Flops a chain
 ===========  ============  ==============
-0 to 7       ``core_clk``  646
-8            ``core_clk``  647
+0 to 3       ``core_clk``  675
+4            ``core_clk``  676
+5 to 7       ``core_clk``  675
+8            ``core_clk``  676
 9            ``ing_clk``   628
 10           ``ing_clk``   629
 11           ``ring_clk``  63
@@ -270,7 +274,7 @@ The test controls take the values below in each mode. The top must hold
 Signal            Function    Scan shift
 ================  ==========  ==============================================
 ``test_mode``     0           1, every clock gate open and the reset pins
-                              used directly
+                              past their synchronizers
 ``scan_en``       0           1
 reset pins        as needed   1 for the whole shift
 clock pins        own clock   20 MHz shift clock
@@ -336,17 +340,17 @@ View checks
 ===========
 
 ``make views`` checks every view it builds, and fails when one of them
-fails. The checks on the views of run signoff_07 gave the results below.
+fails. The checks on the views of run signoff_08 gave the results below.
 
 =====================================================  ============================  ============================
 Check                                                  Base revision                 ECO revision
 =====================================================  ============================  ============================
 abstract read back, class BLOCK, power and ground      pass                          pass
 every pin of the abstract in each model, and no other  pass, 168 pins                pass, 168 pins
-netlist, SPEF and SDC read together, each mode         pass                          pass
-``core_clk`` to ``spi_tdat[0]``, view against layout   ss 4.4853 / 4.4845 ns,        ss 4.6322 / 4.6311 ns,
-                                                       tt 2.4431 / 2.4430 ns,        tt 2.5088 / 2.5085 ns
-                                                       ff 1.6235 / 1.6220 ns         ff 1.6655 / 1.6640 ns
+netlist, SPEF and SDC read together, every SDC file    pass                          pass
+``core_clk`` to ``spi_tdat[0]``, view against layout   ss 4.3258 / 4.3253 ns,        ss 4.4446 / 4.4437 ns,
+                                                       tt 2.3495 / 2.3494 ns,        tt 2.4118 / 2.4117 ns
+                                                       ff 1.5624 / 1.5609 ns         ff 1.6082 / 1.6067 ns
 clock-to-output falls from ss to tt to ff              pass                          pass
 =====================================================  ============================  ============================
 

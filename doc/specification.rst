@@ -57,9 +57,11 @@ Channels numbered ``CHANNELS`` or above are never polled, selected or granted,
 and their per-channel state is not built. Channel numbers are 6 bits wide
 everywhere.
 
-The planned size is about 36,000 cells, and synthesis of release 1.1 at 50
-channels, with its clock gates, gives 36,131 logic cells (7,135 flops and 55
-clock gates), against 35,939 at the first synthesis. The specification's ``cells`` limit of 72,000 is the
+The planned size is about 36,000 cells. Synthesis at 50 channels gave 35,939
+logic cells at the first synthesis, 36,131 with the clock gates of release 1.1
+(7,135 flops and 55 clock gates), and 37,345 at 10 ns with the core reset
+stages and one-hot registers of release 1.2 (7,397 flops and 55 clock gates,
+run signoff_08). The specification's ``cells`` limit of 72,000 is the
 ceiling of the size check and not the planned size. It is set at twice the
 plan because the synthesis settings alone move the count by about half.
 
