@@ -64,6 +64,10 @@ timing_01 g2 west tree  routed    +0.758        n/a           0.000  +0.088   17
 timing_01 g3 kit mux    routed    n/a           n/a           n/a    n/a      158   1,859   n/a       n/a
 timing_01 g4 one-hot    routed    +0.333        n/a           0.000  +0.095   13    0       0.527     46.35%
 timing_01 g5 port bufs  routed    +0.417        n/a           0.000  +0.088   1     0       0.515     46.17%
+signoff_08 base 78 MHz  routed    +2.603        n/a           0.000  +0.074   1     0       0.515     46.17%
+signoff_08 base 100 MHz routed    +0.573        n/a           0.000  +0.074   1     0       0.515     46.17%
+signoff_08 ECO 78 MHz   ECO       +2.603        n/a           0.000  +0.074   n/a   0       0.515     46.17%
+signoff_08 ECO 100 MHz  ECO       +0.573        n/a           0.000  +0.074   n/a   0       0.515     46.17%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -108,6 +112,7 @@ power_01_clock_gates.rst           SRAM port gates with a late select, register 
 verif_02_survivors_power.rst       Survivor 99 proved, 9 and 109 listed, room flag test
 signoff_07_release.rst             Release 1.1: whole run and release run, both PASS
 timing_01_speed_grade.rst          RTL and tree changes for 10 ns, testbench race at 10 ns
+signoff_08_speed_grade.rst         Whole run of the 100 MHz candidate, both grades
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
