@@ -4,104 +4,131 @@ Ajman-AGG is the channel aggregator of a channelized OC-48 line card chip, betwe
 SONET mapper and the SPI-4.2 interface of the network processor. It polls up to 64 channel
 addresses on a 32-bit UTOPIA/POS-PHY Level 3 receive bus at 77.76 MHz, keeps one 256-byte
 FIFO per channel in eight 512x32 SRAMs, and sends SPI-4.2 bursts of four 16-bit words per
-78.125 MHz core cycle under the credit that the status channel grants. Watermarks, MaxBurst
-values and the status calendar load over an 8-bit register ring at 20 MHz. The block is one
-flat level, `ajman_agg`, in sky130hd, built with `CHANNELS` = 50.
+core cycle under the credit that the status channel grants. Watermarks, MaxBurst values and
+the status calendar load over an 8-bit register ring at 20 MHz. The block is one flat level,
+`ajman_agg`, in sky130hd, built with `CHANNELS` = 50. One die is sold in two speed grades,
+with the core clock at 78.125 MHz (5.0 Gb/s on SPI-4.2) or 100 MHz (6.4 Gb/s); one netlist
+and one layout per revision serve both.
 
-![routed layout of the base revision](runs/signoff_07_layout.png)
+![routed layout of the base revision](runs/signoff_08_layout.png)
 
 Two revisions are delivered. The base revision has the SPI-4.2 pins on the north part of the
 east edge. The ECO revision, made by script on the routed base database, moves them to the
 north edge and meets output and input budgets of 6.7 ns and 6.4 ns; everything else is frozen.
 
-**Release 1.1 is commit cd2cbb3.** `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of it rebuilt both revisions to GDS and gave `SIGNOFF PASS` for `ajman_agg` and
-`SIGNOFF PASS` for `ajman_agg_eco` under the release bars, and every own check passed
-(runs/signoff_07_release.rst). Later commits change only documents, run records and
-pictures. Release 1.1 cuts the workload power from 149.9 mW to
-115.4 mW, under the goal of 125 mW, by clock gates on the SRAM ports and two register
-groups (runs/power_01_clock_gates.rst). Function, outline, pins and every other target are
-those of release 1.0. Both revisions are signed off.
+**Release 1.1 is commit cd2cbb3**, signed off at 78.125 MHz on both revisions
+(runs/signoff_07_release.rst). **Release 1.2, the 100 MHz grade, is not signed off.** Its
+candidate is commit 9f9dbfa: the layout is closed at 10 ns, and the whole run signoff_08
+(`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit,
+runs/signoff_08_speed_grade.rst) gave the verdicts below. Later commits change only documents,
+run records, open items and pictures.
+
+| Configuration | Grade | Revision | Verdict of signoff_08 |
+|---|---|---|---|
+| `ajman_agg` | 78.125 MHz | base | SIGNOFF PASS (29 passed) |
+| `ajman_agg_100` | 100 MHz | base | SIGNOFF OPEN (25 passed; open: bench, coverage, mutants, gatesim) |
+| `ajman_agg_eco` | 78.125 MHz | ECO | SIGNOFF PASS (30 passed) |
+| `ajman_agg_100_eco` | 100 MHz | ECO | SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim) |
+
+The 100 MHz configurations stay open on one cause. The locked testbench's run `test=fresh`
+fails at 10 ns, on the RTL of release 1.1 as well: its drain rewrites the calendar while status
+frames run, and the bench maps every slot of a frame through the calendar as it stands at the
+frame's DIP-2, while the interface specification applies a calendar write from the slot in the
+cycle of the access (review DR-40, runs/timing_01_speed_grade.rst). The bench is locked, so the
+run, and the coverage, mutant and gate-simulation checks that repeat it, stand in
+`signoff/pending`. Every other check of the sign-off command passes at both grades. Of the
+project's own checks, the clock frozen check of the ECO fails: every clock tree instance keeps
+its master and place, as the requirements ask, but the router's antenna repair moved one met2
+wire of a clock gate branch, and the check compares the wires too (`signoff/pending`,
+runs/signoff_08_speed_grade.rst).
 
 ## Targets and results
 
-The figures come from the release run signoff_07 (runs/signoff_07_release.rst), which
-`make signoff SIGNOFF_FLAGS=--release` made from a clean checkout of commit cd2cbb3. Its
-layouts match those of the whole run signoff_06 (commit 4d03038) figure for figure.
+The figures come from the whole run signoff_08 of commit 9f9dbfa
+(runs/signoff_08_speed_grade.rst); release 1.1's are in the release table below.
 
-| Target | Specification | Measured, base revision | Run |
+| Target | Specification | Base revision, 78.125 MHz | Base revision, 100 MHz |
 |---|---|---|---|
-| Ingress acceptance, sustained workload | 100 % | 100.000 % | signoff_07, bench `test=workload` |
-| Status to first burst, worst over all runs | at most 12 core cycles | 10 | signoff_07, bench |
-| Cells at the first synthesis (`CHANNELS` = 50) | about 36,000 (size check at most 72,000) | 36,131 logic cells, 7,135 flops, 55 clock gates | signoff_07, `size` |
-| Line and branch coverage | 90 % | 100 % and 99.47 % | signoff_07, `coverage` |
-| Mutants caught | 85 % and 70 % | 27 of 30 (90 %), 17 of 20 (85 %) | signoff_07, `mutants` |
-| Power on the workload, tt | at most 125 mW | 115.4 mW (149.9 mW at release 1.0) | signoff_07, `power` |
-| Setup, func, ss_100C_1v60, 0.4 ns uncertainty, 5 % OCV | WNS >= 0 | +1.451 ns | signoff_07 |
-| Hold, func and shift, every corner | >= 0 | +0.079 ns (ff), +0.158 ns (tt), +0.374 ns (ss) | signoff_07 |
-| Slew, capacitance, fanout | no pin over | none over | signoff_07, `electrical` |
-| Core clock insertion, ss | at most 3.5 ns (3.25 ns built to) | 3.205 ns (1.793 tt, 1.210 ff) | signoff_07, own clock-tree check |
-| Core clock skew, registers and SRAM pins behind their gates, ss | at most 0.7 ns | 0.480 ns (0.307 tt, 0.221 ff) | signoff_07, own clock-tree check |
-| Port registers from their clock's mean arrival | within 0.4 ns | 0.221 ns at most (ing_clk, ss) | signoff_07, own clock-tree check |
-| Clock pin slew at tt | at most 150 ps | 125 ps | signoff_07, `clocks` |
-| Static IR drop, SRAMs at 8 mW | at most 3 % per rail | 0.33 % VPWR, 0.32 % VGND | signoff_07, `ir` |
-| Router violations, DRC, antennas, LVS | none | none | signoff_07 |
-| Equivalence, crossings, gate simulation | pass | pass; synthesized netlist also proved equal to the RTL | signoff_07, `make equiv-synth` |
-| Utilization, outline | 46 %, aspect at most 1.5, die at most 6.75 mm2 | 45.91 %, core 2830 x 2342 um (1.21), die 6.738 mm2 | signoff_07, floorplan check |
-| Signals on met1 to met4, power on met4 and met5 | as stated | as stated | floorplan check |
-| Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 647 flops | signoff_07, scan flush |
+| Ingress acceptance, sustained workload | 100 % | 100.000 % | 100.000 % |
+| Status to first burst, worst over all runs | at most 12 core cycles | 10 | 10 |
+| Cells at synthesis (`CHANNELS` = 50) | about 36,000 (size check at most 72,000) | 37,345 logic cells, 7,397 flops, 55 clock gates | same netlist |
+| Line and branch coverage | 90 % | 100 % and 99.74 % | not measured: `test=fresh` fails (pending) |
+| Mutants caught | 85 % and 70 % | 26 of 30 (86.7 %), 18 of 20 (90 %) | not drawn: `test=fresh` fails (pending) |
+| Power on the workload, tt | at most 125 mW (78.125 MHz), 135 mW (100 MHz) | 117.7 mW | 125.3 mW |
+| Setup, func, ss_100C_1v60, 0.4 ns uncertainty, 5 % OCV | WNS >= 0 | +2.603 ns | +0.573 ns |
+| Hold, func and shift, every corner | >= 0 | +0.074 ns (ff), +0.151 ns (tt), +0.358 ns (ss) | +0.074 ns (ff), +0.151 ns (tt), +0.358 ns (ss) |
+| Slew, capacitance, fanout | no pin over | none over | none over |
+| Core clock insertion, ss | at most 3.5 ns (3.25 ns built to) | 3.237 ns (1.800 tt, 1.227 ff) | same tree |
+| Core clock skew, registers and SRAM pins behind their gates, ss | at most 0.7 ns | 0.554 ns (0.329 tt, 0.238 ff) | same tree |
+| Port registers from their clock's mean arrival | within 0.4 ns | 0.231 ns at most (ing_clk, ss) | same tree |
+| SPI-4.2 output registers against the mean `core_clk` arrival, ss | no later | 0.084 ns earlier at most | same tree |
+| Clock pin slew at tt | at most 150 ps | 119 ps | 119 ps |
+| Static IR drop, SRAMs at 8 mW | at most 3 % per rail | 0.33 % | 0.35 % |
+| Router violations, DRC, antennas, LVS | none | none | none |
+| Equivalence, crossings, gate simulation | pass | pass; synthesized netlist also proved equal to the RTL | equivalence and crossings pass; gate simulation of `test=fresh` fails (pending) |
+| Utilization, outline | at most 46.5 %, aspect at most 1.5, die at most 6.75 mm2 | 46.17 %, core 2830 x 2342 um (1.21), die 6.738 mm2 | same layout |
+| Signals on met1 to met4, power on met4 and met5 | as stated | as stated | same layout |
+| Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 676 flops | same layout |
 
 The ECO revision keeps every figure above that its frozen items fix (clock tree, grid,
-outline, SRAMs, other pins), and adds the following.
+outline, SRAMs, other pins), and adds the following. The SPI-4.2 lines come from
+`scripts/port_slack.tcl` on the sign-off's extraction of the ECO at each grade.
 
-| Target | Specification | Measured, ECO revision | Run |
+| Target | Specification | ECO revision, 78.125 MHz | ECO revision, 100 MHz |
 |---|---|---|---|
-| SPI-4.2 output budget 6.7 ns, setup at ss | WNS >= 0 | +3.516 ns (`spi_tctl[3]`) | signoff_07, ECO `slack` |
-| SPI-4.2 input budget 6.4 ns, ss | WNS >= 0 | met, within the design WNS of +1.450 ns | signoff_07, ECO `slack` |
-| Power on the workload, tt | at most 125 mW | 115.4 mW | signoff_07, ECO `power` |
-| Standard cells added, moved or resized | at most 1,500, no flop added | 96 (2 added, 79 moved, 25 resized), no flop | signoff_07, disturbance check |
-| Clock tree unchanged | every instance, master and place | unchanged, wires too (973 core_clk tree nets) | signoff_07, clock frozen check |
-| Frozen clock tree, logic, outline, pins, met5 | unchanged | unchanged | signoff_07, ECO `frozen` |
-| Equivalence with the frozen RTL | proved | ECO netlist = synthesized netlist = RTL | signoff_07, ECO `equiv` and `make equiv-synth` |
-| SPI-4.2 pins | north edge, bits ascending west to east | spi_tstat, spi_tctl, spi_tdat from x 2547.71 to 2833.37 um | floorplan check with north pins |
+| SPI-4.2 outputs, 6.7 ns budget, setup at ss | WNS >= 0 | +3.649 ns (`spi_tdat[31]`), +3.699 ns (`spi_tctl[2]`) | +0.849 ns (`spi_tdat[31]`), +0.899 ns (`spi_tctl[2]`) |
+| SPI-4.2 inputs, 6.4 ns budget, setup at ss | WNS >= 0 | +4.200 ns (`spi_tstat[1]`) | +1.400 ns (`spi_tstat[1]`) |
+| Setup, func, ss / hold, ff | >= 0 | +2.603 ns / +0.074 ns | +0.573 ns / +0.074 ns |
+| Power on the workload, tt | at most 125 mW / 135 mW | 117.8 mW | 125.4 mW |
+| Standard cells added, moved or resized | at most 1,500, no flop added | 90 counted once (74 moved and 13 resized by the script, the rest diodes of the router's antenna repair), no flop; disturbance check passes | same ECO |
+| Clock tree unchanged | every instance, master and place | every instance unchanged in master and place, sign-off `frozen` 0 changes; the project's wire comparison fails on one met2 wire of `clock_gates_1_5_net` (open, `signoff/pending`) | same ECO |
+| Equivalence with the frozen RTL | proved | ECO netlist = synthesized netlist = RTL (sign-off `equiv`, `make equiv-synth`) | same ECO |
+| SPI-4.2 pins | north edge, bits ascending west to east | spi_tstat, spi_tctl, spi_tdat from x 2547.71 to 2833.37 um | same ECO |
 
 ## Status
 
-Signed off: both revisions give SIGNOFF PASS under the release bars from a clean checkout,
-and every own check passes.
+Signed off: release 1.1 (commit cd2cbb3), both revisions at 78.125 MHz. In the whole run of
+the release 1.2 candidate, the base revision at 78.125 MHz gives SIGNOFF PASS with the new
+netlist and layout; the other three configurations are given in the table above.
 
-Closed: the specification, interface, integration notes and review table (DR-1 to DR-34);
-the two protocol models (`make model`); the full-size RTL with `CHANNELS` = 50; the
-self-checking testbench; the constraints by mode, with each scan port timed against the
-clock of its own chain; synthesis, floorplan at the 46 % outline, scan, placement, the clock
-tree built by level to its insertion budget, routing with repair on the extraction,
-GDS merge and the hand-off views of both revisions; the ECO revision and its clock-tree and
-disturbance checks; the project's own scan flush, four-state reset, clock-tree, floorplan
-and view checks, each seen failing on a bad input in `tests/cases/`; the clock gates of
-release 1.1 with their unit tests (`make gates`); the room flag's age at every arbiter
-selection, asserted over clock offsets and phases in a test beside the locked bench
+Closed: the specification with its speed grades, interface, integration notes and review
+table (DR-1 to DR-42); the two protocol models (`make model`); the full-size RTL with
+`CHANNELS` = 50; the self-checking testbench; the constraints by mode, from one source for both
+grades; synthesis and layout at 10 ns, floorplan on the outline of release 1.1, scan,
+placement, the clock tree built by level to its insertion budget, routing with repair on the
+extraction, GDS merge and the hand-off views of both revisions with a func constraint file for
+each grade; the ECO revision at 10 ns and its clock-tree and disturbance checks; the project's
+own scan flush, four-state reset, clock-tree (with the SPI-4.2 output rule), floorplan, view
+and test-mode checks, each seen failing on a bad input in `tests/cases/`; the clock gates'
+unit tests (`make gates`); the room flag's age at every arbiter selection at both grades
 (`make room-hold`).
 
-Open: nothing in `signoff/pending`. Mutant survivors 5, 19, 95 and 99 are proved
-unobservable by SBY proofs in `tests/formal/` (`make formal`, outside CI). Survivor 109 (the
-offer hold after a payload control token) rests on an argument: an induction with about 25
-supporting invariants closed with 4 tags a channel but gave no answer with the real 15
-(runs/verif_02_survivors_power.rst). Survivor 9 (the credit table's load term of one
-channel inverted) is new with the gates and can be reached: only a commit that touches one
-channel of a group of four and none of the other three shows it, and the locked bench has
-none. The unit test of the credit table catches it (`make gates-cases`), outside the
-sign-off's count. The mutant check passes with both, so no open row can list them.
+Open in `signoff/pending`: the locked testbench's run `test=fresh` at 10 ns and the checks
+that repeat it (coverage, mutants, gate simulation), in both 100 MHz configurations (DR-40);
+the project's clock frozen check of the ECO, on one met2 wire of a clock gate branch that the
+router moved (`eco-clock-frozen`).
 
-Known weaknesses: packets of 1 to 4 bytes alone are accepted at about 50 % (the
+Open outside the sign-off's count: DR-42, a ring read whose acknowledge the ring samples
+within about 90 ns of a core reset returns 0x00, where the interface specification gives the
+read done again on reset values; it is older than the 100 MHz change, no test covers it, and
+its fix waits for the next RTL change. Mutant survivor 3 (one channel's bit of the scheduler's
+one-hot select of a head tag written through) is observable but never reached by the locked
+bench's traffic; the k-induction proof `tests/formal/onehot_select` and its bad case catch it
+(`make formal`, outside CI). Survivor 9 (the credit table's load term of one channel inverted)
+is caught by the credit table's unit test (`make gates-cases`). Survivors 5, 19, 95 and 99
+are proved unobservable by the SBY proofs in `tests/formal/`. The mutant check passes with
+them, so no open row can list them.
+
+Known weaknesses: packets of 1 to 4 bytes alone are accepted at about 50 % at 78.125 MHz (the
 specification's throughput section derives it); per-channel reads by a channel number of
 50 to 63 would read x in the RTL, so the equivalence jobs take an x of the RTL as any value
 (runs/equiv_01_channels50.rst), while the SBY proof `channel_index` shows that no such
-number indexes a per-channel array and every bench run asserts it at the pins; the RTL
-comparison of the sign-off rests 2 of 22,014 compare points on random cycles; the SRAMs
+number indexes a per-channel array and every bench run asserts it at the pins; the SRAMs
 have a typical view only, so every figure that rests on them, the power among them, is an
 estimate; the held select inside a stopped SRAM port (DR-27) was read from the kit's macro
 netlist and no simulation of the macro's circuit was run; `test_mode` holds every clock gate
-open in capture, so stuck-at faults on the gate enables cannot be tested (DR-33).
+open in capture, so stuck-at faults on the gate enables cannot be tested (DR-33); the
+utilization of 46.17 % leaves 0.33 points of the window for later repair.
 
 ## RTL freeze
 
@@ -114,28 +141,43 @@ goal of 125 mW, 37.6 mW of it at the clock pins of SRAM ports that were not sele
 change touches no port of the block, and the review table lists its findings as DR-27 to
 DR-34.
 
+A second change after the freeze, for release 1.2, closes the layout at 10 ns. Its reason is
+the 10 ns timing of release 1.1's layout: WNS -1.349 ns with 1,472 endpoints failing, 780 of
+them from the synchronized core reset, one net of thousands of loads, 508 from the FIFO
+manager's one-cycle channel lookup and 140 in the scheduler (runs/timing_01_speed_grade.rst).
+The core reset now reaches each core unit through a register stage of its own (18 flops), so
+the core reset takes effect 3 to 4 core cycles after its pin where it took 2 to 3; the ingress
+FIFO's read register also holds its channel one-hot; the scheduler holds the offered, active
+and row event channels one-hot and selects their per-channel values by AND-OR; and each
+reset's test-mode bypass is a kit multiplexer, since synthesis had built one with a consensus
+term that kept the asynchronous pin in the functional cone. No port of the block changes and
+no cycle moves at any port in operation. The review table lists the findings as DR-35 to
+DR-42.
+
 ## Releases
 
 The table gives each release and its figures. Each stays buildable from its commit.
 
-| Item | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Commit | 339e203 | cd2cbb3 |
-| Base revision | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars |
-| ECO revision | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars |
-| Power on the workload, tt | 149.9 mW | 115.4 mW |
-| Setup, func, ss / hold, ff | +1.045 ns / +0.046 ns | +1.451 ns / +0.079 ns |
-| Core clock insertion and skew, ss | 3.221 ns, 0.576 ns | 3.205 ns, 0.480 ns |
-| Logic cells, flops, clock gates | 35,925, 7,117, 20 | 36,131, 7,135, 55 |
-| Routed utilization | 46.18 % | 45.91 % |
-| ECO output setup at 6.7 ns | +3.518 ns | +3.516 ns |
-| Run record | runs/signoff_05_release.rst | runs/signoff_07_release.rst |
+| Item | Release 1.0 | Release 1.1 | Release 1.2 candidate, 78.125 MHz | Release 1.2 candidate, 100 MHz |
+|---|---|---|---|---|
+| Commit | 339e203 | cd2cbb3 | 9f9dbfa | 9f9dbfa |
+| Base revision | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, whole run | SIGNOFF OPEN (25 passed; open: bench, coverage, mutants, gatesim), whole run |
+| ECO revision | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS (30 passed), whole run | SIGNOFF OPEN (26 passed; open: bench, coverage, mutants, gatesim), whole run |
+| Power on the workload, tt | 149.9 mW | 115.4 mW | 117.7 mW | 125.3 mW |
+| Setup, func, ss / hold, ff | +1.045 ns / +0.046 ns | +1.451 ns / +0.079 ns | +2.603 ns / +0.074 ns | +0.573 ns / +0.074 ns |
+| Core clock insertion and skew, ss | 3.221 ns, 0.576 ns | 3.205 ns, 0.480 ns | 3.237 ns, 0.554 ns | 3.237 ns, 0.554 ns |
+| Logic cells, flops, clock gates | 35,925, 7,117, 20 | 36,131, 7,135, 55 | 37,345, 7,397, 55 | same netlist |
+| Routed utilization | 46.18 % | 45.91 % | 46.17 % | same layout |
+| ECO output setup at 6.7 ns | +3.518 ns | +3.516 ns | +3.649 ns | +0.849 ns |
+| Run record | runs/signoff_05_release.rst | runs/signoff_07_release.rst | runs/signoff_08_speed_grade.rst | runs/signoff_08_speed_grade.rst |
 
-Both are rebuilt by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, in about
-75 minutes (release 1.0) and 92 minutes (release 1.1) on 8 threads. The hand-off views land in `build/handoff/` (base) and
-`build/eco/handoff/` (ECO): GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC
-per mode. The sign-off reports land in `build/signoff/ajman_agg/` and
-`build/signoff/ajman_agg_eco/`. The integration notes are in doc/integration.rst.
+Releases 1.0 and 1.1 are rebuilt by `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout, in about 75 and 92 minutes on 8 threads. From release 1.2 on the same target runs
+the four configurations (148 minutes for the whole run signoff_08). The hand-off views
+land in `build/handoff/` (base) and `build/eco/handoff/` (ECO): GDS, LEF, Liberty per corner,
+netlist, SPEF per corner, SDC per mode at 100 MHz and the func SDC of the 78.125 MHz grade.
+The sign-off reports land in `build/signoff/NAME/` for each configuration. The integration
+notes are in doc/integration.rst.
 
 ## Using the repository
 
@@ -143,6 +185,11 @@ The sign-off command `signoff` (installed on the machine) is a tool that the pro
 only its verdict SIGNOFF PASS counts as signed off. The tools behind synthesis, layout,
 simulation and equivalence checking, with their versions and the step each one runs, are
 described in [tools/README.rst](tools/README.rst).
+
+The sign-off configurations are `signoff/ajman_agg.toml` and `signoff/ajman_agg_eco.toml`
+(78.125 MHz) and `signoff/ajman_agg_100.toml` and `signoff/ajman_agg_100_eco.toml` (100 MHz).
+The 100 MHz ones read the design description that `make grades` writes from design.json with
+the core period of that grade, so that the bench runs at 10 ns.
 
 The test command, which CI runs on every landing together with the flow through placement:
 
@@ -158,13 +205,15 @@ Other targets:
 | `make equiv-flow` | equivalence of the placed netlist with the RTL |
 | `make own-checks` | scan flush, four-state reset and clock-tree checks |
 | `make gates gates-cases` | unit tests of the clock gates of the SRAM ports and the credit table, and their failing cases |
-| `make room-hold room-hold-cases` | the room flag's age at every arbiter selection, and its failing case |
+| `make room-hold room-hold-cases` | the room flag's age at every arbiter selection at both grades, and its failing case |
+| `make test-mode test-mode-cases` | the core reset from its pin in test mode, and its failing case |
+| `make grades` | the design description of the 100 MHz grade, into `build/grades/` |
 | `make formal formal-cases` | SBY proofs of mutant survivors and channel numbers (outside CI) |
 | `make model` | the two protocol models (outside CI; needs the rumur package) |
 | `make views` | hand-off views of the base revision into `build/handoff/` |
 | `make eco eco-gds eco-views` | the ECO revision from the routed base, into `build/eco/` and `build/eco/handoff/` |
 | `make eco-checks` | clock-tree and disturbance checks of the ECO, and the base's own checks on it |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each, every own check |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each at each grade, every own check |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars |
 
 ## Layout of the repository
