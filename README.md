@@ -21,7 +21,7 @@ north edge and meets output and input budgets of 6.7 ns and 6.4 ns; everything e
 candidate is commit 9f9dbfa: the layout is closed at 10 ns, and the whole run signoff_08
 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit,
 runs/signoff_08_speed_grade.rst) gave the verdicts below. Later commits change only documents,
-run records, open items and pictures.
+run records, open items, pictures and the port slack script of the record.
 
 | Configuration | Grade | Revision | Verdict of signoff_08 |
 |---|---|---|---|
