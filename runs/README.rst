@@ -73,6 +73,10 @@ signoff_09 base 78 MHz  routed    +2.647        n/a           0.000  +0.082   0 
 signoff_09 base 100 MHz routed    +0.722        n/a           0.000  +0.082   0     0       0.526     46.34%
 signoff_09 ECO 78 MHz   ECO       +2.647        n/a           0.000  +0.087   n/a   0       0.526     46.34%
 signoff_09 ECO 100 MHz  ECO       +0.619        n/a           0.000  +0.087   n/a   0       0.526     46.34%
+signoff_09 rel base 78  routed    +2.647        n/a           0.000  +0.082   0     0       0.526     46.34%
+signoff_09 rel base 100 routed    +0.722        n/a           0.000  +0.082   0     0       0.526     46.34%
+signoff_09 rel ECO 78   ECO       +2.647        n/a           0.000  +0.087   n/a   0       0.526     46.34%
+signoff_09 rel ECO 100  ECO       +0.619        n/a           0.000  +0.087   n/a   0       0.526     46.34%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -81,7 +85,8 @@ period of the 100 MHz grade: t0 is release 1.1's layout timed by the sign-off
 command, try1 and g2 the layout's own figures. The route_04 row gives the figures of a
 partial sign-off run (setup at ss and hold over every corner) in place of
 the layout's own. Runs that were stopped or judged at global routing give
-the overflow before the router's last passes.
+the overflow before the router's last passes. The signoff_09 rel rows come from the release
+run of commit 0d59f6e, on the same netlists and layouts as the whole run.
 
 2. Records
 ----------

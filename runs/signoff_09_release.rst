@@ -112,26 +112,49 @@ build whose base and ECO DEFs are byte for byte those of this run.
 4. Release run
 --------------
 
-``make signoff SIGNOFF_FLAGS=--release`` was started from a clean checkout
-of commit 0d59f6e, which holds the record of section 1, with an empty build
-folder. Its build and every own check passed, and 14 minutes in, as the four
-configurations began, the machine's disk filled with the build folders of
-earlier runs. Every configuration then stopped with errors such as::
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit
+0d59f6e, which holds the record of section 1 in runs/signoff.csv, with an
+empty build folder, from 20:48 to 22:25 UTC on 2026-12-26 (97 minutes), and
+ended with status 0. It synthesized and laid out the block, built the ECO
+revision, ran every own check of the project with its bad cases (all
+passed), and then ran the sign-off command under the release bars on the
+four configurations, two at a time on six cores each. The last lines of
+each report read::
 
-    OSError: [Errno 28] No space left on device
-    error run: openroad exited with 1: Error: close for final.odb failed
-
-That run judged nothing of the design. The old build folders were removed,
-and a new release run of about 100 minutes did not fit in the time left for
-this work, so the release run is still to be made.
-
-In the time left, the sign-off command was run under the release bars on
-the two 100 MHz configurations, from the working checkout of this commit,
-whose build has base and ECO DEFs byte for byte those of the whole run.
-This is not the release run, which starts from a clean checkout::
-
+    SIGNOFF PASS ajman_agg: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ajman_agg_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ajman_agg_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS ajman_agg_100_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The record check passed there against the figures of section 1. The run of
-``ajman_agg_100_eco`` had passed 22 checks, with none failed, when it was
-stopped to end this work; it gave no verdict.
+====================== ========== ======== ============================ =======
+Configuration          Grade      Revision Verdict, release bars        Minutes
+====================== ========== ======== ============================ =======
+ajman_agg              78.125 MHz base     SIGNOFF PASS (30 passed)     49
+ajman_agg_100          100 MHz    base     SIGNOFF PASS (30 passed)     40
+ajman_agg_eco          78.125 MHz ECO      SIGNOFF PASS (31 passed)     37
+ajman_agg_100_eco      100 MHz    ECO      SIGNOFF PASS (31 passed)     37
+====================== ========== ======== ============================ =======
+
+Each run has one check more than in section 1: the record check, which
+compared the run's figures with those recorded there and passed (18 of 18
+items in each configuration). The figure lines of the four reports read::
+
+    ajman_agg          power_mw=117.91 period_ns=12.8 setup_slack_ns=2.647   hold_slack_ns=0.082022
+    ajman_agg_100      power_mw=125.67 period_ns=10   setup_slack_ns=0.72223 hold_slack_ns=0.082022
+    ajman_agg_eco      power_mw=117.99 period_ns=12.8 setup_slack_ns=2.647   hold_slack_ns=0.087395
+    ajman_agg_100_eco  power_mw=125.76 period_ns=10   setup_slack_ns=0.61883 hold_slack_ns=0.087395
+
+The synthesized netlist, the base DEF, the ECO netlist and the ECO DEF of
+this run are byte for byte those of the working build from which the
+figures of sections 2 and 3 were read (compared with ``cmp``); the GDS files
+differ in their header's date. ``scripts/port_slack.tcl`` on this run's own
+extraction of the ECO at ss gave the same SPI-4.2 lines as section 3, at both
+grades: outputs +3.189 / +0.389 ns (``spi_tdat[2]``), +3.269 / +0.469 ns
+(``spi_tctl[2]``), inputs +4.418 / +1.618 ns (``spi_tstat[1]``), hold
++0.847, +0.915 and +0.556 ns.
+
+An earlier attempt at this run, from a clean checkout of the same commit,
+stopped 14 minutes in when the machine's disk filled with the build
+folders of earlier runs (``OSError: [Errno 28] No space left on device``),
+before any configuration was judged; those folders were removed before this
+run.

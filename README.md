@@ -16,27 +16,32 @@ Two revisions are delivered. The base revision has the SPI-4.2 pins on the north
 east edge. The ECO revision, made by script on the routed base database, moves them to the
 north edge and meets output and input budgets of 6.7 ns and 6.4 ns; everything else is frozen.
 
-**Release 1.2 is not yet signed off under the release bars.** Its candidate is commit 0d59f6e,
-which holds the record of the whole run signoff_09 (`make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 78960aa, runs/signoff_09_release.rst). That run gave SIGNOFF PASS on
-all four configurations below, and every own check of the project passed. The release run,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 0d59f6e, has not been
-completed (see Status). Release 1.1 (commit cd2cbb3) stays signed off at 78.125 MHz
+**Release 1.2 is commit 0d59f6e, signed off under the release bars at both speed grades.**
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 0d59f6e, which holds the record
+of the whole run signoff_09 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+78960aa), gave SIGNOFF PASS on all four configurations below in 97 minutes, with every own check
+of the project passing and `make` ending with status 0 (runs/signoff_09_release.rst, sections 1
+and 4). Release 1.1 (commit cd2cbb3, 78.125 MHz only) stays buildable from its commit
 (runs/signoff_07_release.rst).
 
-| Configuration | Grade | Revision | Verdict of signoff_09 |
-|---|---|---|---|
-| `ajman_agg` | 78.125 MHz | base | SIGNOFF PASS (29 passed) |
-| `ajman_agg_100` | 100 MHz | base | SIGNOFF PASS (29 passed) |
-| `ajman_agg_eco` | 78.125 MHz | ECO | SIGNOFF PASS (30 passed) |
-| `ajman_agg_100_eco` | 100 MHz | ECO | SIGNOFF PASS (30 passed) |
+| Configuration | Grade | Revision | Release run of 0d59f6e | Whole run signoff_09 |
+|---|---|---|---|---|
+| `ajman_agg` | 78.125 MHz | base | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed) |
+| `ajman_agg_100` | 100 MHz | base | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed) |
+| `ajman_agg_eco` | 78.125 MHz | ECO | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed) |
+| `ajman_agg_100_eco` | 100 MHz | ECO | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed) |
+
+The release run has one check more in each configuration, the record check, which compares its
+figures with the recorded ones (not applicable in a run that records). Its netlists and DEFs are
+byte for byte those from which the figures below were read.
 
 `signoff/pending` lists no item.
 
 ## Targets and results
 
-The figures come from the whole run signoff_09 of commit 78960aa
-(runs/signoff_09_release.rst); releases 1.0 and 1.1 are in the release table below.
+The figures come from the whole run signoff_09 of commit 78960aa, and the release run of commit
+0d59f6e gave the same sign-off figures (runs/signoff_09_release.rst); releases 1.0 and 1.1 are in
+the release table below.
 
 | Target | Specification | Base revision, 78.125 MHz | Base revision, 100 MHz |
 |---|---|---|---|
@@ -78,9 +83,8 @@ outline, SRAMs, other pins), and adds the following. The SPI-4.2 lines come from
 
 ## Status
 
-Signed off: release 1.1 (commit cd2cbb3), both revisions at 78.125 MHz. The release 1.2
-candidate (commit 0d59f6e) passes the whole run signoff_09 on both revisions at both grades; its
-release run is outstanding.
+Signed off: release 1.2 (commit 0d59f6e), both revisions at both speed grades, under the release
+bars. Release 1.1 (commit cd2cbb3) was signed off at 78.125 MHz.
 
 Closed: the specification with its speed grades, interface, integration notes and review
 table (DR-1 to DR-42); the two protocol models (`make model`); the full-size RTL with
@@ -95,11 +99,7 @@ unit tests (`make gates`); the room flag's age at every arbiter selection at bot
 (`make room-hold`); a ring read across a core reset at every edge of the handshake at both
 grades (`make ring-reset`); the ECO's clock wires held as in the base.
 
-Open: the release run of release 1.2. One was started from a clean checkout of 0d59f6e and
-stopped when the machine's disk filled, before any configuration was judged
-(runs/signoff_09_release.rst, section 4). A run under the release bars of `ajman_agg_100` alone,
-on a build with the same layouts but not from a clean checkout, gave SIGNOFF PASS (30 passed).
-Nothing is in `signoff/pending`.
+Open: no item of the release. Nothing is in `signoff/pending`.
 
 Mutant survivors 3, 5, 19, 95 and 99 remain at both
 grades. Survivor 3 (one channel's bit of the scheduler's one-hot select of a head tag written
@@ -164,11 +164,11 @@ base (runs/eco_04_clock_wires.rst).
 
 The table gives each release and its figures. Each stays buildable from its commit.
 
-| Item | Release 1.0 | Release 1.1 | Release 1.2 candidate, 78.125 MHz | Release 1.2 candidate, 100 MHz |
+| Item | Release 1.0 | Release 1.1 | Release 1.2, 78.125 MHz | Release 1.2, 100 MHz |
 |---|---|---|---|---|
 | Commit | 339e203 | cd2cbb3 | 0d59f6e | 0d59f6e |
-| Base revision | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, whole run | SIGNOFF PASS, whole run |
-| ECO revision | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, whole run | SIGNOFF PASS, whole run |
+| Base revision | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars |
+| ECO revision | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars |
 | Power on the workload, tt | 149.9 mW | 115.4 mW | 117.9 mW | 125.7 mW |
 | Setup, func, ss / hold, ff | +1.045 ns / +0.046 ns | +1.451 ns / +0.079 ns | +2.647 ns / +0.082 ns | +0.722 ns / +0.082 ns |
 | Core clock insertion and skew, ss | 3.221 ns, 0.576 ns | 3.205 ns, 0.480 ns | 3.184 ns, 0.532 ns | 3.184 ns, 0.532 ns |
@@ -179,7 +179,8 @@ The table gives each release and its figures. Each stays buildable from its comm
 
 Releases 1.0 and 1.1 are rebuilt by `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout, in about 75 and 92 minutes on 8 threads. From release 1.2 on the same target runs
-the four configurations, two at a time (104 minutes for the whole run signoff_09). The hand-off views
+the four configurations, two at a time (104 minutes for the whole run signoff_09, 97 for the
+release run of release 1.2). The hand-off views
 land in `build/handoff/` (base) and `build/eco/handoff/` (ECO): GDS, LEF, Liberty per corner,
 netlist, SPEF per corner, SDC per mode at 100 MHz and the func SDC of the 78.125 MHz grade.
 The sign-off reports land in `build/signoff/NAME/` for each configuration. The integration
