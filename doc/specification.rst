@@ -1192,6 +1192,8 @@ Item                                Check
 Clock tree: every buffer,           clock frozen script (master, place, orientation,
 inverter, clock gate and copy,      and the loads and wires of each tree net),
 and the delay pads                  sign-off frozen clock tree
+Spacing of the clock trunk rule     trunk spacing script (each wire, patch and via
+to every net the ECO reroutes       pad of a changed net against the rule's spacing)
 SRAM placement                      disturbance script (macros as in the base)
 Power grid                          disturbance script (supply nets as written),
                                     sign-off frozen met5 and via4
@@ -1222,7 +1224,13 @@ leaf wires of the tree then keep the places of the base revision, so the
 arrival at the port registers, which the base revision holds within 0.4 ns of
 the mean, is not disturbed. The clock frozen script compares every segment, via
 and patch of each tree net with the base, so a clock net that the router
-reroutes fails the check.
+reroutes fails the check. The router holds the tree nets as special wiring,
+which it spaces by each layer's own rule, so the trunk spacing script measures
+every wire, patch and via pad of each net whose wiring the ECO changed against
+every shape of the trunk and branch nets of the non-default rule, on each layer
+where the rule sets a spacing (0.6 um on met3 and met4). A tapered end of a
+trunk, which the router draws at the default rule, keeps the layer's own
+spacing.
 
 Method
 ------

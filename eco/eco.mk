@@ -99,7 +99,8 @@ $(ECO_DIR)/reports/spi_timing.rpt: $(ECO_SPI_REPORTS)
 # ----------------------------------------------------------------------
 
 .PHONY: eco eco-gds eco-report eco-signoff eco-checks eco-checks-cases \
-        eco-clock-frozen eco-disturbance eco-clock-check eco-scan-flush eco-reset-x eco-check-floorplan
+        eco-clock-frozen eco-disturbance eco-clock-check eco-scan-flush eco-reset-x eco-check-floorplan \
+        eco-trunk-spacing
 
 eco: $(ECO_DB) $(ECO_DEF) $(ECO_NETLIST) $(ECO_DIR)/reports/eco_final.png
 
@@ -107,12 +108,22 @@ eco-gds: $(ECO_GDS)
 
 eco-report: $(ECO_DIR)/reports/spi_timing.rpt
 
-eco-checks: eco-clock-frozen eco-disturbance eco-clock-check eco-scan-flush eco-reset-x eco-check-floorplan
+eco-checks: eco-clock-frozen eco-disturbance eco-clock-check eco-scan-flush eco-reset-x eco-check-floorplan \
+            eco-trunk-spacing
 
 eco-clock-frozen: $(ECO_BASE_DEF) $(ECO_DEF) scripts/check_clock_frozen.py
 	@mkdir -p $(ECO_CHECKS_DIR)
 	$(PYTHON) scripts/check_clock_frozen.py --base $(ECO_BASE_DEF) --eco $(ECO_DEF) \
 	  --settings flow/settings.tcl --lef $(CHECK_LEFS) --report $(ECO_CHECKS_DIR)/clock_frozen.rpt
+
+# Every net that the ECO rerouted keeps the clock trunk rule's spacing
+# to the trunk and branch nets, which the router held as special wiring
+TRUNK_TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+
+eco-trunk-spacing: $(ECO_BASE_DEF) $(ECO_DEF) scripts/check_trunk_spacing.py
+	@mkdir -p $(ECO_CHECKS_DIR)
+	$(PYTHON) scripts/check_trunk_spacing.py --base $(ECO_BASE_DEF) --eco $(ECO_DEF) \
+	  --tech-lef $(TRUNK_TECH_LEF) --report $(ECO_CHECKS_DIR)/trunk_spacing.rpt
 
 eco-disturbance: $(ECO_BASE_DEF) $(ECO_DEF) scripts/check_disturbance.py
 	@mkdir -p $(ECO_CHECKS_DIR)
@@ -148,6 +159,7 @@ eco-check-floorplan: $(ECO_DEF) scripts/check_floorplan.py
 ECO_CASE_BASE := tests/cases/eco_base.def
 ECO_CASE_GOOD := tests/cases/eco_good.def
 ECO_CASE_ARGS  = --base $(ECO_CASE_BASE) --settings tests/cases/eco_settings.tcl --lef $(CHECK_LEFS)
+TRUNK_CASE_ARGS = --base tests/cases/eco_trunk_base.def --tech-lef $(TRUNK_TECH_LEF)
 
 # The cases hold a few cells, so the disturbance limit is cut to match
 ECO_CASE_MAX_CHANGED := 4
@@ -164,7 +176,8 @@ define eco_case
 	done
 endef
 
-eco-checks-cases: scripts/check_clock_frozen.py scripts/check_disturbance.py scripts/check_floorplan.py
+eco-checks-cases: scripts/check_clock_frozen.py scripts/check_disturbance.py scripts/check_floorplan.py \
+                  scripts/check_trunk_spacing.py
 	@mkdir -p $(ECO_CHECKS_DIR)
 	$(PYTHON) scripts/check_clock_frozen.py $(ECO_CASE_ARGS) --eco $(ECO_CASE_GOOD) > /dev/null
 	$(PYTHON) scripts/check_disturbance.py $(ECO_CASE_ARGS) --eco $(ECO_CASE_GOOD) \
@@ -179,6 +192,9 @@ eco-checks-cases: scripts/check_clock_frozen.py scripts/check_disturbance.py scr
 	else cat $(ECO_CHECKS_DIR)/case.out; echo "an unrouted base does not fail the clock frozen check"; exit 1; fi
 	$(call eco_case,disturbance,$(PYTHON) scripts/check_disturbance.py $(ECO_CASE_ARGS) \
 	  --liberty $(LAYOUT_LIB) --max-changed $(ECO_CASE_MAX_CHANGED),tests/cases/eco_disturbance_bad_*.def)
+	$(PYTHON) scripts/check_trunk_spacing.py $(TRUNK_CASE_ARGS) --eco tests/cases/eco_trunk_good.def > /dev/null
+	@echo "tests/cases/eco_trunk_good.def passes the trunk spacing check"
+	$(call eco_case,trunk spacing,$(PYTHON) scripts/check_trunk_spacing.py $(TRUNK_CASE_ARGS),tests/cases/eco_trunk_bad_*.def)
 	$(PYTHON) scripts/check_floorplan.py --def tests/cases/eco_floorplan_good.def \
 	  --settings tests/cases/floorplan_settings.tcl --lef $(CHECK_LEFS) --spi-edge north > /dev/null
 	@for case in tests/cases/eco_floorplan_bad_*.def; do \

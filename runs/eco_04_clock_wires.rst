@@ -102,5 +102,28 @@ measurable way. A scratch script, not kept in the project, measured the gap
 between every met3 and met4 segment of the nets whose wiring the ECO changed
 and the 35 trunk nets in the DEFs. On the signoff_08 base it found that one
 end at 0.382 um. On the new base it found none within 0.6 um among the 232
-changed nets. Nothing in the flow keeps the trunk rule's spacing for a
-later ECO.
+changed nets.
+
+That measurement is now the project's trunk spacing check
+(``scripts/check_trunk_spacing.py``, ``make eco-trunk-spacing``, part of
+``make eco-checks``). It takes every wire, patch and via pad of each net whose
+wiring differs from the base, and every shape of the 35 nets of the rule
+except their tapered ends (which DEF draws at the default rule), and fails a
+shape closer than the rule's spacing on its layer. On the DEFs of the release
+run of release 1.2 (commit 0d59f6e), after that run, it read::
+
+    rule clock_trunk: spacing met1 0.140 um, met2 0.140 um, met3 0.600 um, met4 0.600 um
+    nets of the rule: 35, 1162 shapes on those layers (535 tapered shapes at the default rule left out)
+    nets the ECO changed or added: 232, 9169 shapes on those layers
+    nearest on met3: 0.705 um, net _09375_ to clock_hub_net at (2717.995, 1585.660) um
+    nearest on met4: 0.700 um, net net16856 to clock_gates_1_net at (2530.470, 1626.850) um
+    trunk spacing check: PASS
+
+Given the base DEF as the ECO, against the check cases' base DEF, which holds
+none of its nets, so that every one of the 55,363 routed nets counts as added, it reads 0.600 um on met3 and on met4:
+the router keeps the rule exactly where it routes the nets itself. Its bad
+cases in tests/cases (a wire and a via pad inside the rule, a trunk without
+its taper, a DEF without the rule and a via that no view defines) each fail
+it under ``make eco-checks-cases``, which CI runs. The ECO itself still
+holds the copies at the layer's spacing while it routes; the check stops a
+later ECO whose router comes closer, and does not keep it away.

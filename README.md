@@ -121,9 +121,10 @@ utilization of 46.34 % leaves 0.16 points of the window for later repair; the be
 `test=latency` at 10 ns with seed 6 misses one of its stimulus goals (no training became due 3
 cycles after a DIP-2), as the bench before the calendar change did, while the sign-off runs seed
 1; the ring reset test runs one phase between the core and ring clocks, so a sample of the read
-buffer in the same time step as its change is checked but not seen; the ECO holds the clock
-wires at the layer's own spacing, not the trunk rule's 0.6 um, and nothing keeps that rule for
-a later ECO (runs/eco_04_clock_wires.rst).
+buffer in the same time step as its change is checked but not seen; the ECO's router holds the
+clock wires at the layer's own spacing, not the trunk rule's 0.6 um; the trunk spacing check
+(`make eco-trunk-spacing`, in `make eco-checks`) fails an ECO whose rerouted nets come closer,
+and on release 1.2 reads 0.705 um at the nearest (runs/eco_04_clock_wires.rst).
 
 ## RTL freeze
 
@@ -221,7 +222,7 @@ Other targets:
 | `make model` | the two protocol models (outside CI; needs the rumur package) |
 | `make views` | hand-off views of the base revision into `build/handoff/` |
 | `make eco eco-gds eco-views` | the ECO revision from the routed base, into `build/eco/` and `build/eco/handoff/` |
-| `make eco-checks` | clock-tree and disturbance checks of the ECO, and the base's own checks on it |
+| `make eco-checks` | clock-tree, disturbance and trunk spacing checks of the ECO, and the base's own checks on it |
 | `make signoff` | both revisions from a clean checkout, every own check, the sign-off command on each revision at each grade |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars |
 
