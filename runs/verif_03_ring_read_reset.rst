@@ -55,10 +55,42 @@ The first failing lines of the bad case::
 Each of these trials also fails the crossing check (``acc_rdata`` changed after
 the acknowledge and the node sampled it).
 
+Clock phases
+------------
+
+The first version of the bench ran one phase between the core and ring
+clocks (the core's first edge 1.7 ns after time 0), at which no rising core
+edge ever falls on a rising ring edge, so a sample of ``acc_rdata`` in the
+same time step as a change was checked but never seen. The phase is now a
+run argument (``+core_phase_ns=``), and ``make ring-reset`` runs 33 phases at
+12.8 ns and 5 at 10 ns. A rising core edge lies at phase + period / 2 + k *
+period and a rising ring edge at 25 ns + m * 50 ns: at 10 ns the phase 0.0
+puts a core edge on every ring edge, and at 12.8 ns each phase of 0.2 ns + n
+* 0.4 ns puts one on a ring edge once in 1600 ns, the 32 such phases moving
+it over the handshake's window. The bench counts the coincident edges inside
+the window, and the sweep fails at a period where no run has one. All 38 runs
+pass, in 26 s on the simulator with two threads:
+
+=======  ======  =========  ====================  ============  ======================
+Period   Phases  Positions  Before / reset value  Node samples  Coincident edges
+=======  ======  =========  ====================  ============  ======================
+12.8 ns  33      48 to 54   27-29 / 19-25         98 to 110     1 in each of 12 phases
+10.0 ns  5       50 to 60   29-34 / 21-26         102 to 122    11 at the phase 0.0
+=======  ======  =========  ====================  ============  ======================
+
+The bad case fails every one of the 38 runs on the data of the read across
+the reset (8 to 12 reads a run) and on the crossing check; at 10 ns and the
+phase 0.0 it fails 11 samples against 10 reads, one of them a sample in the
+time step of a core edge. ``make ring-reset-cases`` also runs the sweep with
+the phase 1.7 ns alone, which must fail on its missing coincident edges, and
+does::
+
+  ring reset at 12.8 ns: FAIL, no run put a core edge on a ring edge in the window
+
 Not covered
 -----------
 
-The bench runs one phase between the core and ring clocks (core edges 1.7 ns
-after the ring's), so edges never coincide. A sample of ``acc_rdata`` in the
-same time step as its change is checked but was not seen at this phase. No
-gate-level run and no proof of the crossing were made.
+No gate-level run and no proof of the crossing were made. The phases are
+whole tenths of a nanosecond: a core edge a few picoseconds from a ring edge
+is not run, which a zero-delay RTL simulation orders the same way as a
+coincident or a separate edge.

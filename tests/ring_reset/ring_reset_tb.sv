@@ -8,7 +8,6 @@ module ring_reset_tb;
 
   localparam real RING_PERIOD     = 50.0;
   localparam real ING_PERIOD      = 12.86;
-  localparam real CORE_PHASE      = 1.7;
   localparam real ING_PHASE       = 3.1;
   localparam real POWER_ON_NS     = 1600.0;
   localparam real CORE_RESET_MIN  = 1000.0;
@@ -41,7 +40,12 @@ module ring_reset_tb;
   // Clocks and design
   // ====================================================================
 
+  // The core clock's first edge comes core_phase after time 0. The default
+  // puts no core edge on a ring edge; +core_phase_ns= moves the core edges
+  // onto ring edges, so that the node samples acc_rdata in the time step of
+  // a core edge.
   real core_period;
+  real core_phase;
 
   logic core_clk;
   logic ing_clk;
@@ -49,9 +53,11 @@ module ring_reset_tb;
 
   initial begin
     core_period = 12.8;
+    core_phase  = 1.7;
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("core_phase_ns=%f", core_phase));
     core_clk = 1'b0;
-    #(CORE_PHASE);
+    #(core_phase);
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
@@ -430,6 +436,7 @@ module ring_reset_tb;
     int         ring_positions;
     int         before_count;
     int         reset_count;
+    int         coincident;
 
     // power-on reset, longer than every minimum
     core_rst_n = 1'b0;
@@ -461,7 +468,11 @@ module ring_reset_tb;
     window_start = FIRST_TRIAL_NS + reference_byte0 + RING_PERIOD;
     window_end   = busy_fell + RING_PERIOD;
     edges.sort();
+    coincident = 0;
     for (int i = 0; i + 1 < edges.size(); i++) begin
+      if (edges[i] >= window_start && edges[i] <= window_end && edges[i + 1] == edges[i]) begin
+        coincident++;
+      end
       if (edges[i] >= window_start && edges[i + 1] <= window_end && edges[i + 1] > edges[i]) begin
         positions.push_back((edges[i] + edges[i + 1]) / 2.0);
         // ring edges lie at 25 ns + k * 50 ns
@@ -502,6 +513,8 @@ module ring_reset_tb;
                p, positions[p] - request_rose, after_core[p] ? "core" : "ring", returned);
     end
 
+    $display("RING-RESET NOTE core phase %0.3f ns: %0d core edges on ring edges in the window",
+             core_phase, coincident);
     $display("RING-RESET NOTE core period %0.3f ns: %0d reset positions (%0d core cycles, %0d ring cycles) from %0.3f to %0.3f ns after the request",
              core_period, positions.size(), core_positions, ring_positions,
              window_start - request_rose, window_end - request_rose);

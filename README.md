@@ -120,8 +120,9 @@ open in capture, so stuck-at faults on the gate enables cannot be tested (DR-33)
 utilization of 46.34 % leaves 0.16 points of the window for later repair; the bench's run
 `test=latency` at 10 ns with seed 6 misses one of its stimulus goals (no training became due 3
 cycles after a DIP-2), as the bench before the calendar change did, while the sign-off runs seed
-1; the ring reset test runs one phase between the core and ring clocks, so a sample of the read
-buffer in the same time step as its change is checked but not seen; the ECO's router holds the
+1; the ring reset test runs 38 phases of the core clock against the ring clock,
+with a core edge on a ring edge in 13 of them, in RTL only (no gate-level run, no proof of the
+crossing); the ECO's router holds the
 clock wires at the layer's own spacing, not the trunk rule's 0.6 um; the trunk spacing check
 (`make eco-trunk-spacing`, in `make eco-checks`) fails an ECO whose rerouted nets come closer,
 and on release 1.2 reads 0.705 um at the nearest (runs/eco_04_clock_wires.rst).
