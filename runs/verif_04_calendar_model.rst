@@ -115,3 +115,29 @@ run, not on a check of the design::
 The bench of the release 1.2 candidate fails the same seed the same way. The
 sign-off runs seed 1, which passes. The gate-level runs of the new bench were
 left to the whole run.
+
+Stimulus goal of test=latency
+-----------------------------
+
+After release 1.2 the run's stimulus was changed, not its goal: it writes 14
+random DATA_MAX_T values as before and then goes on, up to 40, until a
+training has become due at every cycle of the status frame after its DIP-2.
+A seed whose first 14 values cover the frame draws nothing more and runs
+exactly as before. ``test=latency`` was run over seeds 1 to 20 at both
+periods on the four-state simulator, with the bench before and after, and
+with the bench after also on the simulator build that the sign-off uses,
+which gave the same counts in every run:
+
+==========  ===============  ===============  ===========================
+Period      Bench before     Bench after      Runs that changed
+==========  ===============  ===============  ===========================
+12.8 ns     19 of 20 pass    20 of 20 pass    seed 20 (5,194 bursts in
+            (seed 20 fails                    place of 2,360)
+            on the goal)
+10.0 ns     19 of 20 pass    20 of 20 pass    seed 6 (2,615 bursts in
+            (seed 6 fails)                    place of 2,371)
+==========  ===============  ===============  ===========================
+
+Every other run gave the same burst, training and frame counts as before,
+seed 1 among them, so the sign-off's bench, coverage and mutant runs at seed 1
+are those of release 1.2.

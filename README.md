@@ -117,10 +117,10 @@ have a typical view only, so every figure that rests on them, the power among th
 estimate; the held select inside a stopped SRAM port (DR-27) was read from the kit's macro
 netlist and no simulation of the macro's circuit was run; `test_mode` holds every clock gate
 open in capture, so stuck-at faults on the gate enables cannot be tested (DR-33); the
-utilization of 46.34 % leaves 0.16 points of the window for later repair; the bench's run
-`test=latency` at 10 ns with seed 6 misses one of its stimulus goals (no training became due 3
-cycles after a DIP-2), as the bench before the calendar change did, while the sign-off runs seed
-1; the ring reset test runs 38 phases of the core clock against the ring clock,
+utilization of 46.34 % leaves 0.16 points of the window for later repair; the bench of release 1.2
+misses a stimulus goal of `test=latency` at two of 40 seeds (no training became due 3 cycles
+after a DIP-2; seed 1, which the sign-off runs, passes), which the bench after it closes by
+running on until the goal is met (runs/verif_04_calendar_model.rst); the ring reset test runs 38 phases of the core clock against the ring clock,
 with a core edge on a ring edge in 13 of them, in RTL only (no gate-level run, no proof of the
 crossing); the ECO's router holds the
 clock wires at the layer's own spacing, not the trunk rule's 0.6 um; the trunk spacing check
