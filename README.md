@@ -160,7 +160,9 @@ the calendar entry in force when the slot is on the pins, leaves a slot whose en
 during the slot open between the two channels, and gained a phase that loads one channel of a
 credit gate group alone and a check that a cut fresh burst starts again at once
 (runs/verif_04_calendar_model.rst). The ECO route now holds every clock tree net as it is in the
-base (runs/eco_04_clock_wires.rst).
+base (runs/eco_04_clock_wires.rst). After release 1.2, the bench's `test=latency` goes on
+writing DATA_MAX_T values until its stimulus goal is met, which changes no run at seed 1
+(runs/verif_04_calendar_model.rst).
 
 ## Releases
 
