@@ -97,7 +97,8 @@ own scan flush, four-state reset, clock-tree (with the SPI-4.2 output rule), flo
 and test-mode checks, each seen failing on a bad input in `tests/cases/`; the clock gates'
 unit tests (`make gates`); the room flag's age at every arbiter selection at both grades
 (`make room-hold`); a ring read across a core reset at every edge of the handshake at both
-grades (`make ring-reset`); the ECO's clock wires held as in the base.
+grades and 38 clock phases (`make ring-reset`); the ECO's clock wires held as in the base, and
+the trunk rule's spacing to every net the ECO reroutes (`make eco-trunk-spacing`).
 
 Open: no item of the release. Nothing is in `signoff/pending`.
 
