@@ -4,7 +4,23 @@
 
 SHELL   := /bin/bash
 TOP     := ajman_agg
-BUILD   := build
+
+# The die: 50 channels (releases 1.0 to 1.2) or the 64-channel derivative,
+# which builds in a folder of its own. The channel count reaches the RTL
+# as a define, since the RTL's default stays 50.
+DIE        ?= 50
+BUILD_ROOT := build
+ifeq ($(DIE),50)
+BUILD       := $(BUILD_ROOT)
+DIE_DEFINES :=
+else ifeq ($(DIE),64)
+BUILD       := $(BUILD_ROOT)/die64
+DIE_DEFINES := AGG_CHANNELS=64
+else
+$(error DIE is 50 or 64, not $(DIE))
+endif
+DIE_SIM_FLAGS := $(addprefix -D,$(DIE_DEFINES))
+export DIE
 
 .PHONY: all help
 all: synth place
@@ -25,16 +41,26 @@ export FLOW_HOME PDK_ROOT
 # tool commands and synthesis
 include tools/tools.mk
 
-# design description of the 100 MHz grade, which differs from design.json
-# only in the core clock period
-GRADES_DIR := $(BUILD)/grades
+# design descriptions of the 100 MHz grade and of the derivative die at
+# both grades, which differ from design.json only in the core clock period
+# and the channel define
+GRADES_DIR   := $(BUILD_ROOT)/grades
+GRADE_JSONS  := $(GRADES_DIR)/design_100.json $(GRADES_DIR)/design_64.json $(GRADES_DIR)/design_64_100.json
 
 .PHONY: grades
-grades: $(GRADES_DIR)/design_100.json
+grades: $(GRADE_JSONS)
 
 $(GRADES_DIR)/design_100.json: $(DESIGN_JSON) scripts/grade_design.py
 	@mkdir -p $(GRADES_DIR)
 	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period-ns 10.0 --out $@
+
+$(GRADES_DIR)/design_64.json: $(DESIGN_JSON) scripts/grade_design.py
+	@mkdir -p $(GRADES_DIR)
+	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --define AGG_CHANNELS=64 --out $@
+
+$(GRADES_DIR)/design_64_100.json: $(DESIGN_JSON) scripts/grade_design.py
+	@mkdir -p $(GRADES_DIR)
+	$(PYTHON) scripts/grade_design.py --design $(DESIGN_JSON) --period-ns 10.0 --define AGG_CHANNELS=64 --out $@
 
 # layout stages
 -include flow/flow.mk

@@ -2,8 +2,14 @@
 // ajman_agg.sv : UTOPIA/POS-PHY Level 3 to SPI-4.2 channel aggregator
 // ----------------------------------------------------------------------
 
+// The channel count of a die: 50 unless its design description defines
+// AGG_CHANNELS (64 on the derivative die)
+`ifndef AGG_CHANNELS
+`define AGG_CHANNELS 50
+`endif
+
 module ajman_agg #(
-  parameter int CHANNELS    = 50,
+  parameter int CHANNELS    = `AGG_CHANNELS,
   parameter int SCAN_CHAINS = 12
 ) (
   input  logic                   core_clk,
