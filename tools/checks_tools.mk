@@ -5,7 +5,7 @@
 # Gate-level runs take the kit's functional cell models without timing.
 # Every flop gets 1 ns of delay, so that a register behind clock buffers
 # or a clock gate still samples the old value of its neighbour.
-CHECK_SIM_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=\#1
+CHECK_SIM_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=\#1 $(DIE_SIM_FLAGS)
 CHECK_SIM_SEED    := 1
 
 # check_sim TOP: one four-state run of a bench top, with the cell and SRAM

@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], required=True)
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in both designs")
     parser.add_argument("--strip", action="append", default=[], help="output port taken off the netlist copy")
+    parser.add_argument("--golden-x", choices=("free", "dont_care"), required=True,
+                        help="what an x of the RTL may stand for")
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
@@ -87,8 +89,9 @@ def main():
         # channel number, and a number at or above CHANNELS reads x. No such
         # number is ever formed, but the search cannot show it: at 50 channels
         # it ended INCONCLUSIVE with golden_x free (163 points), and at 64 it
-        # proved. An x of the RTL may therefore take any value here.
-        "golden_x: dont_care",
+        # proved. At 50 an x of the RTL may therefore take any value; the
+        # 64-channel die has no such read and keeps golden_x free.
+        f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"clock: {listed(args.clock)}",
         # eqcheck needs the pulse rule off with several clocks. Glitches and

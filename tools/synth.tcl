@@ -8,6 +8,7 @@ set sdc      $::env(SYNTH_SDC)
 set out      $::env(SYNTH_OUT)
 set threads  $::env(SYNTH_THREADS)
 set params   [expr {[info exists ::env(SYNTH_PARAMS)] ? $::env(SYNTH_PARAMS) : ""}]
+set defines  [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 
 set kit      $::env(PDK_ROOT)/sky130A/libs.ref
 set platform $::env(FLOW_HOME)/platforms/sky130hd
@@ -48,6 +49,9 @@ set_thread_count $threads
 set options {}
 foreach param $params {
     lappend options -parameter $param
+}
+foreach define $defines {
+    lappend options -define $define
 }
 read_rtl -top $top {*}$options {*}$sources
 

@@ -30,8 +30,10 @@ BENCH_TOP       := $(call design_field,[d["bench"]["top"]])
 BENCH_FILES     := $(call design_field,d["bench"]["files"])
 SDC_FILE        := constraints/ajman_agg.sdc
 
-# RTL parameters for trial builds only (CHANNELS=56); sign-off uses the RTL defaults.
+# RTL parameters for trial builds only (CHANNELS=56); sign-off uses the RTL
+# defaults and the die's defines.
 SYNTH_PARAMS    ?=
+SYNTH_DEFINES   := $(DIE_DEFINES)
 
 SYNTH_KIT       := $(PDK_ROOT)/sky130A/libs.ref
 SYNTH_SLOW_LIB  := $(SYNTH_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -54,6 +56,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(DESIGN_JSON)
 	set -o pipefail; \
 	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" \
 	$(SYNTH_TOOL) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	$(SYNTH_TOOL) counts --lib $(SYNTH_SLOW_LIB) $(addprefix --macro-lib ,$(SYNTH_SRAM_LIBS)) --top $(TOP) \
 	    -o $(SYNTH_DIR)/counts.txt $@
@@ -67,13 +70,16 @@ EQ_DIR          := $(BUILD)/eqcheck
 EQ_FLOW_NETLIST ?= $(BUILD)/pnr/$(TOP)_placed.v
 EQ_CLOCKS       := core_clk ing_clk ring_clk
 EQ_LIB_FLAGS    := --lib $(SYNTH_SLOW_LIB) $(addprefix --lib ,$(SYNTH_SRAM_LIBS))
+# At 50 channels an x that the RTL reads beyond its last channel may take
+# any value, see eqcheck_job.py
+EQ_GOLDEN_X     := $(if $(DIE_DEFINES),free,dont_care)
 EQ_JOB_FLAGS     = --top $(TOP) $(EQ_LIB_FLAGS) $(addprefix --clock ,$(EQ_CLOCKS)) \
-                   --wall $(EQCHECK_WALL_S) --threads $(EQCHECK_THREADS)
+                   --golden-x $(EQ_GOLDEN_X) --wall $(EQCHECK_WALL_S) --threads $(EQCHECK_THREADS)
 
 # A job: folder, netlist, then the extra job flags and reference flags.
 define eqcheck_run
 	$(PYTHON) tools/eqcheck_job.py --work $(1) --netlist $(2) --hints $(SYNTH_DIR)/stages $(EQ_JOB_FLAGS) $(3)
-	$(SYNTH_TOOL) ref --top $(TOP) $(EQ_LIB_FLAGS) $(addprefix -G,$(SYNTH_PARAMS)) $(4) \
+	$(SYNTH_TOOL) ref --top $(TOP) $(EQ_LIB_FLAGS) $(addprefix -G,$(SYNTH_PARAMS)) $(addprefix -D,$(SYNTH_DEFINES)) $(4) \
 	    -o $$(realpath $(1))/in/ref.v --findings $$(realpath $(1))/in/ref.findings $(RTL_FILES)
 	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
@@ -101,7 +107,7 @@ BENCH_PERIOD  := 12.8
 BENCH_MODELS  := $(addprefix -v ,$(SYNTH_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
                    $(SYNTH_KIT)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
                    $(SYNTH_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(SYNTH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v)
-BENCH_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+BENCH_DEFINES := -DFUNCTIONAL -DUNIT_DELAY= $(DIE_SIM_FLAGS)
 BENCH_ONLY    ?=
 bench_runs     = $(if $(BENCH_ONLY),echo "$(BENCH_ONLY)",$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
