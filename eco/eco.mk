@@ -114,7 +114,7 @@ eco-checks: eco-clock-frozen eco-disturbance eco-clock-check eco-scan-flush eco-
 eco-clock-frozen: $(ECO_BASE_DEF) $(ECO_DEF) scripts/check_clock_frozen.py
 	@mkdir -p $(ECO_CHECKS_DIR)
 	$(PYTHON) scripts/check_clock_frozen.py --base $(ECO_BASE_DEF) --eco $(ECO_DEF) \
-	  --settings flow/settings.tcl --lef $(CHECK_LEFS) --report $(ECO_CHECKS_DIR)/clock_frozen.rpt
+	  --settings $(FLOW_SETTINGS) --lef $(CHECK_LEFS) --report $(ECO_CHECKS_DIR)/clock_frozen.rpt
 
 # Every net that the ECO rerouted keeps the clock trunk rule's spacing
 # to the trunk and branch nets, which the router held as special wiring
@@ -128,7 +128,7 @@ eco-trunk-spacing: $(ECO_BASE_DEF) $(ECO_DEF) scripts/check_trunk_spacing.py
 eco-disturbance: $(ECO_BASE_DEF) $(ECO_DEF) scripts/check_disturbance.py
 	@mkdir -p $(ECO_CHECKS_DIR)
 	$(PYTHON) scripts/check_disturbance.py --base $(ECO_BASE_DEF) --eco $(ECO_DEF) \
-	  --settings flow/settings.tcl --lef $(CHECK_LEFS) --liberty $(LAYOUT_LIB) \
+	  --settings $(FLOW_SETTINGS) --lef $(CHECK_LEFS) --liberty $(LAYOUT_LIB) \
 	  --max-changed $(ECO_MAX_CHANGED) --report $(ECO_CHECKS_DIR)/disturbance.rpt
 
 # The base revision's checks, each given the ECO's database or netlist.
@@ -149,7 +149,7 @@ eco-reset-x: $(ECO_NETLIST)
 	$(MAKE) reset-x-netlist RESET_NETLIST=$(ECO_NETLIST) CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 eco-check-floorplan: $(ECO_DEF) scripts/check_floorplan.py
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DEF) --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DEF) --settings $(FLOW_SETTINGS) \
 	  --lef $(CHECK_LEFS) --routed --spi-edge north
 
 # ----------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/die_$::env(FLOW_DIE).tcl
 
 set build_dir $::env(PNR_DIR)
 

@@ -29,8 +29,11 @@ PLACED_NETLIST := $(PNR_DIR)/$(TOP)_placed.v
 # Stage runner
 # ----------------------------------------------------------------------
 
-FLOW_COMMON   := flow/common.tcl flow/settings.tcl
-FLOW_ENV      := FLOW_DIR=$(CURDIR)/flow PNR_DIR=$(abspath $(PNR_DIR)) \
+# Settings shared by both dies, then the die's own
+FLOW_SETTINGS := flow/settings.tcl flow/die_$(DIE).tcl
+SUPPLY_SOURCES := $(if $(DIE_DEFINES),flow/supply_sources_$(DIE).toml,flow/supply_sources.toml)
+FLOW_COMMON   := flow/common.tcl $(FLOW_SETTINGS)
+FLOW_ENV      := FLOW_DIR=$(CURDIR)/flow FLOW_DIE=$(DIE) PNR_DIR=$(abspath $(PNR_DIR)) \
                  PLATFORM_DIR=$(PLATFORM_DIR) \
                  TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
                  CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
@@ -76,7 +79,7 @@ $(PNR_DIR)/2_2_macros.odb: $(PNR_DIR)/2_1_floorplan.odb flow/macros.tcl
 $(PNR_DIR)/2_3_pins.odb: $(PNR_DIR)/2_2_macros.odb flow/pins.tcl
 	$(call run_stage,pins)
 
-$(PNR_DIR)/2_4_grid.odb: $(PNR_DIR)/2_3_pins.odb flow/grid.tcl flow/supply_sources.toml
+$(PNR_DIR)/2_4_grid.odb: $(PNR_DIR)/2_3_pins.odb flow/grid.tcl $(SUPPLY_SOURCES)
 	$(call run_stage,grid)
 
 $(PNR_DIR)/2_5_taps.odb: $(PNR_DIR)/2_4_grid.odb flow/taps.tcl
@@ -127,7 +130,7 @@ $(PNR_DIR)/logs/ci_checks.ok: $(PNR_DIR)/3_6_place_detail.odb flow/ci_checks.tcl
 	@touch $@
 
 $(PNR_DIR)/logs/check_floorplan.ok: $(PNR_DIR)/3_6_place_detail.def scripts/check_floorplan.py $(FLOW_COMMON)
-	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl \
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings $(FLOW_SETTINGS) \
 	  --lef $(CHECK_LEFS)
 	@touch $@
 
@@ -149,7 +152,7 @@ check-floorplan: $(PNR_DIR)/logs/check_floorplan.ok
 
 # The routed layout is held to the utilization target within the tolerance
 check-floorplan-routed: $(PNR_DIR)/6_final.def scripts/check_floorplan.py $(FLOW_COMMON)
-	$(PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.tcl --routed \
+	$(PYTHON) scripts/check_floorplan.py --def $< --settings $(FLOW_SETTINGS) --routed \
 	  --lef $(CHECK_LEFS)
 
 # The good case must pass, and each bad case must fail the check that it
@@ -408,26 +411,32 @@ gds: $(FINAL_GDS)
 
 clock-check: $(PNR_DIR)/reports/6_final_clocks.rpt
 
-# The whole build of both revisions from a clean checkout, the project's
-# own checks, then the sign-off command on the four configurations, two side
+# The whole build of both dies from a clean checkout (the 50-channel die
+# with its ECO revision, and the 64-channel die), the project's own checks
+# on each, then the sign-off command on the six configurations, two side
 # by side, each on SIGNOFF_CORES cores with its output in a log of its own.
 # One run takes up to about 16 GB, so four at once ran out of the machine's
 # 47 GB. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS    ?=
 SIGNOFF_CORES    ?= 6
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_100 $(TOP)_eco $(TOP)_100_eco
-SIGNOFF_LOGS    := $(BUILD)/signoff_logs
+SIGNOFF_CONFIGS := $(TOP) $(TOP)_100 $(TOP)_eco $(TOP)_100_eco $(TOP)_64 $(TOP)_64_100
+SIGNOFF_LOGS    := $(BUILD_ROOT)/signoff_logs
+
+# The derivative's own checks, at 64 channels where they depend on the count
+DIE64_CHECKS    := clock-check check-floorplan-routed views-check-cases equiv-synth equiv-flow equiv-final \
+                   own-checks test-mode ring-reset room-hold gates
 
 signoff_args = $(if $(findstring _eco,$(1)),-D build=$(BUILD) -D base=$(ECO_BASE_DIR))
 
 .PHONY: signoff signoff-configs $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR) $(ECO_DIR) $(GRADES_DIR) $(SIGNOFF_LOGS)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR) $(ECO_DIR) $(GRADES_DIR) $(SIGNOFF_LOGS) $(BUILD_ROOT)/die64
 	$(MAKE) synth grades
 	$(MAKE) final gds views
 	$(MAKE) eco eco-gds eco-views
+	$(MAKE) DIE=64 synth final gds views
 	status=0; \
 	$(MAKE) -k clock-check || status=1; \
 	$(MAKE) check-floorplan-routed || status=1; \
@@ -435,11 +444,12 @@ signoff:
 	$(MAKE) equiv-synth || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) -k eco-checks eco-checks-cases || status=1; \
+	$(MAKE) -k DIE=64 $(DIE64_CHECKS) || status=1; \
 	$(MAKE) signoff-configs || status=1; \
 	exit $$status
 
 # Each run's log is printed whole once the run ends
-signoff-configs: $(GRADES_DIR)/design_100.json
+signoff-configs: $(GRADE_JSONS)
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
 
 $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)): signoff-config-%:

@@ -205,8 +205,8 @@ foreach net_name [list $power_net $ground_net] {
 # Feed point list
 # ----------------------------------------------------------------------
 
-# Sign-off takes its IR sources from flow/supply_sources.toml, which must
-# match the grid that was built
+# Sign-off takes its IR sources from the die's committed feed point list,
+# which must match the grid that was built
 set written $build_dir/2_4_grid.sources.toml
 set out [open $written w]
 puts $out "\[power.sources\]"
@@ -219,7 +219,7 @@ foreach {net_name ends} $points {
 }
 close $out
 
-set committed $::env(FLOW_DIR)/supply_sources.toml
+set committed $::env(FLOW_DIR)/$supply_sources_file
 set expected {}
 if {[file exists $committed]} {
   set in [open $committed]

@@ -40,8 +40,7 @@ foreach name [lsort [array names clock_net_level]] {
   puts "sram clock net $name: $signal_layer_min-$top"
 }
 
-# No capacity is held back for detailed routing. Cuts of 0.45 on met1 and
-# 0.35 on met2 tripled the overflow beside the SRAM array.
+# Capacity held back for detailed routing, by die
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $route_adjustment
 
 set congestion $build_dir/reports/5_1_congestion.rpt

@@ -17,10 +17,7 @@ set dont_use_cells          {*probe* *lpflow* *clkdly* *dlygate* *dlymetal*}
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Sized for 46% from the routed areas of cells, taps and SRAMs at
-# 50 channels (3.04 mm2 over 6.62 mm2)
-set core_width              2830.0
-set core_height             2340.0
+# The outline of each die is in its own settings (die_50.tcl, die_64.tcl)
 set core_margin_x           10.12
 set core_margin_y           10.88
 set max_aspect              1.5
@@ -108,10 +105,6 @@ set async_reset_ports       {core_rst_n ing_rst_n ring_rst_n}
 set place_density           0.50
 set spi_fence_size          300.0
 set spi_register_names      {u_tx_framer.tdat_q* u_tx_framer.tctl_q* u_stat_rx.tstat_q*}
-# The ingress fence spans the mouth of the middle write channel, through
-# which the write bus of rows 1 and 2 leaves the ingress region. At 800 um
-# its logic packed that mouth to 148 % of the routing capacity.
-set ingress_fence_height    1000.0
 set ingress_register_names  {u_ing_rx.* u_poll_arb.* u_room_sync.* u_ing_fifo.*}
 # The one-hot channel of the FIFO's read register feeds the FIFO manager's
 # channel state, 2 mm east, so it is placed there, and 6 channel bits cross
@@ -177,8 +170,6 @@ set shift_hold_margin       0.10
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
-
-set route_adjustment        0.0
 
 # Repair on the extraction after detailed routing, which is sign-off's,
 # so the hold margin is small. Contact and via resistances of the kit,

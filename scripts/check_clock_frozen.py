@@ -315,7 +315,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the clock trees of two DEFs.")
     parser.add_argument("--base", required=True, help="DEF of the base revision")
     parser.add_argument("--eco", required=True, help="DEF of the ECO revision")
-    parser.add_argument("--settings", required=True, help="layout settings with clock_ports")
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings with clock_ports")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report")
     args = parser.parse_args()

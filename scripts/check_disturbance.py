@@ -96,7 +96,7 @@ def main():
     parser = argparse.ArgumentParser(description="Count the standard cells that an ECO added, moved or resized.")
     parser.add_argument("--base", required=True, help="DEF of the base revision")
     parser.add_argument("--eco", required=True, help="DEF of the ECO revision")
-    parser.add_argument("--settings", required=True, help="layout settings with fill_cells")
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings with fill_cells")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--max-changed", type=int, required=True)

@@ -34,7 +34,17 @@ CLOCK_GATE = re.compile(r"__s?dlclkp_")
 # ----------------------------------------------------------------------
 
 
-def read_settings(path):
+def read_settings(paths):
+    """The settings of one or more files, a later file overriding."""
+    if isinstance(paths, str):
+        paths = [paths]
+    settings = {}
+    for path in paths:
+        settings.update(read_settings_file(path))
+    return settings
+
+
+def read_settings_file(path):
     settings = {}
     pending = ""
     for line in open(path):
@@ -817,7 +827,7 @@ def check_chains(design, netlist, settings):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--routed", action="store_true")
     parser.add_argument("--spi-edge", choices=("east", "north"), default="east",

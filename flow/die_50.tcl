@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# die_50.tcl : layout settings of the 50-channel die
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Sized for 46% from the routed areas of cells, taps and SRAMs at
+# 50 channels (3.04 mm2 over 6.62 mm2)
+set core_width              2830.0
+set core_height             2340.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set supply_sources_file     supply_sources.toml
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# The ingress fence spans the mouth of the middle write channel, through
+# which the write bus of rows 1 and 2 leaves the ingress region. At 800 um
+# its logic packed that mouth to 148 % of the routing capacity.
+set ingress_fence_height    1000.0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# No capacity is held back for detailed routing. Cuts of 0.45 on met1 and
+# 0.35 on met2 tripled the overflow beside the SRAM array.
+set route_adjustment        0.0

@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------
+# die_64.tcl : layout settings of the 64-channel die
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Sized for 46% from the areas of the first placement at 64 channels and
+# the 50-channel die's growth to routing (3.18 mm2 over 6.91 mm2)
+set core_width              2890.0
+set core_height             2390.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set supply_sources_file     supply_sources_64.toml
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# The 64-channel room flags and polling logic fill the ingress fence, and
+# at 1000 um detailed routing left 440 faults at the mouth of the middle
+# write channel
+set ingress_fence_height    1200.0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Capacity held back in global routing spreads the routes of the
+# scheduler's and credit table's 64-way selects north of the tag SRAM.
+# Without it detailed routing needed 37 passes there, with it 7.
+set route_adjustment        0.15
