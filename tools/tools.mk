@@ -84,7 +84,7 @@ define eqcheck_run
 	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
 
-.PHONY: equiv equiv-synth equiv-flow
+.PHONY: equiv equiv-synth equiv-flow equiv-final
 equiv: equiv-synth
 
 equiv-synth: $(SYNTH_NETLIST)
@@ -96,6 +96,13 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv-flow: $(SYNTH_NETLIST) $(EQ_FLOW_NETLIST)
 	@mkdir -p $(EQ_DIR)/flow
 	$(call eqcheck_run,$(EQ_DIR)/flow,$(EQ_FLOW_NETLIST),--constant scan_en=0 --strip scan_out,--remove-port scan_out)
+
+# The routed layout's final netlist, in the same way
+EQ_FINAL_NETLIST ?= $(BUILD)/pnr/$(TOP)_final.v
+
+equiv-final: $(SYNTH_NETLIST) $(EQ_FINAL_NETLIST)
+	@mkdir -p $(EQ_DIR)/final
+	$(call eqcheck_run,$(EQ_DIR)/final,$(EQ_FINAL_NETLIST),--constant scan_en=0 --strip scan_out,--remove-port scan_out)
 
 # ----------------------------------------------------------------------
 # Bench runs for local use
