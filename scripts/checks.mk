@@ -20,13 +20,17 @@ own-checks-cases: scan-flush-case reset-x-case clock-check-cases
 SCAN_NETLIST      ?= $(BUILD)/pnr/$(TOP)_placed.v
 SCAN_CHAIN_REPORT ?= $(BUILD)/pnr/3_3_scan_chains.rpt
 SCAN_BENCH        := tb/scan_flush_tb.sv
+SCAN_MAX_FLOPS    := 1000
 
 scan-flush: $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_BENCH) scripts/scan_flush.py
-	$(PYTHON) scripts/scan_flush.py --report $(SCAN_CHAIN_REPORT) --log $(CHECKS_DIR)/scan_flush.log \
-	  -- $(call check_sim,scan_flush_tb) $(SCAN_NETLIST) $(SCAN_BENCH)
+	$(PYTHON) scripts/scan_flush.py --report $(SCAN_CHAIN_REPORT) --max-flops $(SCAN_MAX_FLOPS) \
+	  --log $(CHECKS_DIR)/scan_flush.log -- $(call check_sim,scan_flush_tb) $(SCAN_NETLIST) $(SCAN_BENCH)
 
-# Chains 0 and 1 crossed in a copy of the netlist
-scan-flush-case: $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_BENCH) scripts/scan_flush.py
+# Chains 0 and 1 crossed in a copy of the netlist, then a chain report
+# with one chain over the limit
+SCAN_LONG_CASE    := tests/cases/scan_chains_bad_long.rpt
+
+scan-flush-case: $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_BENCH) scripts/scan_flush.py $(SCAN_LONG_CASE)
 	$(PYTHON) scripts/scan_flush.py --swap-case tests/cases/scan_flush_bad_swap.txt \
 	  --netlist $(SCAN_NETLIST) --output $(CHECK_CASES_DIR)/scan_crossed.v
 	@set -o pipefail; \
@@ -39,6 +43,14 @@ scan-flush-case: $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_BENCH) scripts/scan
 	    { echo "scan_flush_bad_swap.txt does not fail on $$chain"; exit 1; }; \
 	  echo "scan_flush_bad_swap.txt fails on $$chain, as it must"; \
 	done
+	@if $(PYTHON) scripts/scan_flush.py --report $(SCAN_LONG_CASE) --max-flops $(SCAN_MAX_FLOPS) \
+	     --log $(CHECK_CASES_DIR)/scan_long.log -- $(call check_sim,scan_flush_tb) $(SCAN_NETLIST) $(SCAN_BENCH) \
+	     > $(CHECK_CASES_DIR)/scan_long.out; then \
+	  echo "$(SCAN_LONG_CASE) passes the scan flush"; exit 1; fi; \
+	failure=$$(sed -n 's/^# Must fail the scan flush on: //p' $(SCAN_LONG_CASE)); \
+	if [ -n "$$failure" ] && grep -qx "scan flush: FAIL $$failure" $(CHECK_CASES_DIR)/scan_long.out; then \
+	  echo "$(SCAN_LONG_CASE) fails on $$failure, as it must"; \
+	else echo "$(SCAN_LONG_CASE) does not fail on '$$failure'"; exit 1; fi
 
 # ----------------------------------------------------------------------
 # Four-state reset, RTL and synthesized netlist

@@ -59,7 +59,16 @@ def swap_connections(netlist, case, output):
     print(f"scan flush: {output} has {swap[0]} and {swap[1]} crossed")
 
 
-def run(report, log, command):
+def longest_by_domain(chains):
+    """Domain to (length, chain) of its longest chain, the first of equals."""
+    longest = {}
+    for index, (domain, length) in chains.items():
+        if domain not in longest or length > longest[domain][0]:
+            longest[domain] = (length, index)
+    return longest
+
+
+def run(report, log, command, max_flops):
     chains = read_chains(report)
     plusargs = [f"+chains={len(chains)}"] + [f"+length_{index}={length}" for index, (_, length) in chains.items()]
 
@@ -91,6 +100,14 @@ def run(report, log, command):
     if extra:
         failures.append(f"chains {extra} not in the report")
 
+    # Chain length against the limit, whatever the simulation gave
+    for domain, (length, index) in longest_by_domain(chains).items():
+        print(f"scan flush: longest {domain} chain {length} flops (chain {index})")
+    if max_flops is not None:
+        for index, (_, length) in chains.items():
+            if length > max_flops:
+                failures.append(f"chain {index} holds {length} flops, over the limit of {max_flops}")
+
     if status != 0 and not failures:
         failures.append(f"simulation ended with status {status}")
     for failure in failures:
@@ -105,6 +122,7 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("--report", help="chain report of the stitch stage")
     parser.add_argument("--log", help="simulation log")
+    parser.add_argument("--max-flops", type=int, help="most flops allowed in one chain")
     parser.add_argument("--swap-case", help="case file naming two scan nets to cross")
     parser.add_argument("--netlist", help="netlist to copy for --swap-case")
     parser.add_argument("--output", help="crossed copy of the netlist")
@@ -120,7 +138,7 @@ def main():
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
     if not (args.report and args.log and command):
         parser.error("a run needs --report, --log and the simulator command after --")
-    return run(args.report, args.log, command)
+    return run(args.report, args.log, command, args.max_flops)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,9 @@
 // ----------------------------------------------------------------------
 
 // Each checker starts from a reset and then holds every channel number that
-// indexes a per-channel array of its module below CHANNELS.
+// indexes a per-channel array of its module below CHANNELS. The numbers are
+// compared in seven bits, since 6'(64) is 0. At 64 channels every six-bit
+// number names a built channel, so the assertions hold by their widths.
 
 module sched_index_check #(
   parameter int CHANNELS = 64
@@ -30,9 +32,9 @@ module sched_index_check #(
       assume (!rst_n);
     end
     if (reset_seen) begin
-      assert (offer_ch_q < 6'(CHANNELS));
-      assert (act_ch_q < 6'(CHANNELS));
-      assert (ev_ch_q < 6'(CHANNELS));
+      assert ({1'b0, offer_ch_q} < 7'(CHANNELS));
+      assert ({1'b0, act_ch_q} < 7'(CHANNELS));
+      assert ({1'b0, ev_ch_q} < 7'(CHANNELS));
     end
   end
 
@@ -64,10 +66,10 @@ module arb_index_check #(
       assume (!rst_n);
     end
     if (reset_seen) begin
-      assert (poll_ptr < 6'(CHANNELS));
-      assert (poll_ch < 6'(CHANNELS));
+      assert ({1'b0, poll_ptr} < 7'(CHANNELS));
+      assert ({1'b0, poll_ch} < 7'(CHANNELS));
       if (select_now) begin
-        assert (select_ch < 6'(CHANNELS));
+        assert ({1'b0, select_ch} < 7'(CHANNELS));
       end
     end
   end

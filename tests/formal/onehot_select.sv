@@ -89,10 +89,10 @@ module onehot_select_check #(
 
   always_comb begin
     if (reset_seen) begin
-      assert (offer_ch_q < 6'(CHANNELS));
-      assert (act_ch_q < 6'(CHANNELS));
-      assert (ev_ch_q < 6'(CHANNELS));
-      assert (evd_ch_shadow < 6'(CHANNELS));
+      assert ({1'b0, offer_ch_q} < 7'(CHANNELS));
+      assert ({1'b0, act_ch_q} < 7'(CHANNELS));
+      assert ({1'b0, ev_ch_q} < 7'(CHANNELS));
+      assert ({1'b0, evd_ch_shadow} < 7'(CHANNELS));
       assert (offer_onehot_q == CHANNELS'(1) << offer_ch_q);
       assert (act_onehot_q == CHANNELS'(1) << act_ch_q);
       assert (ev_onehot_q == CHANNELS'(1) << ev_ch_q);

@@ -53,7 +53,7 @@ module tag_limit_check #(
   // ------------------------------------------------------------------
 
   always_comb begin
-    assume (fifo_ch_onehot == ((fifo_ch < 6'(CHANNELS)) ? (CHANNELS'(1) << fifo_ch) : '0));
+    assume (fifo_ch_onehot == (({1'b0, fifo_ch} < 7'(CHANNELS)) ? (CHANNELS'(1) << fifo_ch) : '0));
   end
 
   // ------------------------------------------------------------------
@@ -166,7 +166,7 @@ module tag_limit_check #(
     if (first) begin
       assume (!rst_n);
     end
-    assume (watched < 6'(CHANNELS));
+    assume ({1'b0, watched} < 7'(CHANNELS));
     if (!first && !rst_n_q && rst_n_q2) begin
       assume (!rst_n);
     end

@@ -6,13 +6,23 @@
 
 module credit_gate_tb;
 
-  localparam real PERIOD          = 12.8;
+  // channel count of the die, from the define that the block takes
+`ifdef AGG_CHANNELS
+  localparam int  CHANNELS        = `AGG_CHANNELS;
+`else
   localparam int  CHANNELS        = 50;
+`endif
+
+  localparam real PERIOD          = 12.8;
   localparam int  GROUP           = 4;
   localparam int  GROUPS          = (CHANNELS + GROUP - 1) / GROUP;
   localparam int  RANDOM_CYCLES   = 3000;
   localparam int  MAX_ERRORS      = 20;
   localparam int  WATCHDOG_CYCLES = 20000;
+
+  // Random charges go up to five numbers past the last channel, within the
+  // six bits of charge_ch, so that unbuilt numbers are charged at 50 channels.
+  localparam int  CHARGE_LAST     = (CHANNELS + 5 < 64) ? CHANNELS + 5 : 63;
 
   int    seed;
   int    errors;
@@ -273,7 +283,7 @@ module credit_gate_tb;
       end
     end
     next_charge_valid = ($urandom_range(2) == 0);
-    next_charge_ch    = 6'($urandom_range(CHANNELS + 5));
+    next_charge_ch    = 6'($urandom_range(CHARGE_LAST));
     next_clear_all    = ($urandom_range(499) == 0);
     if ($urandom_range(199) == 0) begin
       new_grants();
@@ -341,7 +351,7 @@ module credit_gate_tb;
     end
     idle(2);
 
-    // charges to channel numbers that are not built
+    // charges to channel numbers that are not built, none at 64 channels
     for (int c = CHANNELS; c < 64; c++) begin
       charge_one(c);
     end

@@ -11,6 +11,14 @@ module room_hold_tb;
   // Run options
   // ====================================================================
 
+  // Channel count of the die, from the define that the block takes. It
+  // hides the package's CHANNELS, so that this test follows the die alone.
+`ifdef AGG_CHANNELS
+  localparam int  CHANNELS     = `AGG_CHANNELS;
+`else
+  localparam int  CHANNELS     = 50;
+`endif
+
   localparam real CORE_GRADE   = 12.8;
   localparam real ING_NOMINAL  = 12.86;
   localparam real RING_PERIOD  = 50.0;
@@ -602,6 +610,9 @@ module room_hold_tb;
     if (!$value$plusargs("core_ns=%f", core_nominal))
       core_nominal = CORE_GRADE;
     aperture = aperture_ps / 1000.0;
+    if ($bits(dut.u_poll_arb.room) != CHANNELS)
+      fail($sformatf("the block has %0d room flags, the bench is built for %0d channels",
+                     $bits(dut.u_poll_arb.room), CHANNELS));
 
     traffic_random = new(seed * 23 + 5);
     status_random  = new(seed * 29 + 6);
