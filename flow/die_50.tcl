@@ -33,3 +33,5 @@ set ingress_fence_height    1000.0
 # No capacity is held back for detailed routing. Cuts of 0.45 on met1 and
 # 0.35 on met2 tripled the overflow beside the SRAM array.
 set route_adjustment        0.0
+
+set route_repair_rounds     2

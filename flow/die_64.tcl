@@ -34,3 +34,8 @@ set ingress_fence_height    1200.0
 # scheduler's and credit table's 64-way selects north of the tag SRAM.
 # Without it detailed routing needed 37 passes there, with it 7.
 set route_adjustment        0.15
+
+# The input net of a buffer that the second round placed north of the tag
+# SRAM was routed round the crowded logic there, 1.03 ns of slew at ss, so
+# the die takes a third round
+set route_repair_rounds     3

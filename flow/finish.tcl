@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/late_common.tcl
 
-load_stage 5_5_route_repair
+load_stage 5_[expr {3 + $route_repair_rounds}]_route_repair
 
 filler_placement $fill_cells
 global_connect

@@ -213,7 +213,7 @@ $(PNR_DIR)/$(1)_$(2).spef: $(PNR_DIR)/$(1).odb flow/extract.tcl
 	  EXTRACT_SPEF=$$(abspath $$@) $(PNR_RUN) -log $(PNR_DIR)/logs/extract_$(1)_$(2).log flow/extract.tcl \
 	  > /dev/null 2>&1 || { tail -5 $(PNR_DIR)/logs/extract_$(1)_$(2).log; exit 1; }
 endef
-$(foreach s,5_2_route_detail 5_3_route_shift 5_4_route_repair,$(foreach c,$(REPAIR_CORNERS),$(eval $(call extract_stage,$(s),$(c)))))
+$(foreach s,5_2_route_detail 5_3_route_shift 5_4_route_repair 5_5_route_repair,$(foreach c,$(REPAIR_CORNERS),$(eval $(call extract_stage,$(s),$(c)))))
 
 # Hold of the shift paths first, whose scan ports have their own clocks,
 # then the functional repair of slew, load and hold on the newest
@@ -237,9 +237,19 @@ $(PNR_DIR)/5_5_route_repair.odb: $(foreach c,$(REPAIR_CORNERS),$(PNR_DIR)/5_4_ro
 	$(call run_stage,route_repair,$(LATE_ENV) REPAIR_IN=5_4_route_repair REPAIR_OUT=5_5_route_repair)
 	@mv $(PNR_DIR)/logs/route_repair.log $(PNR_DIR)/logs/route_repair_func_2.log
 
+# The die's settings give the number of functional repair rounds; the
+# 64-channel die takes a third on the extraction after the second
+ROUTE_REPAIR_ROUNDS := $(shell sed -n 's/^set route_repair_rounds *//p' flow/die_$(DIE).tcl)
+LAST_REPAIR         := $(if $(filter 3,$(ROUTE_REPAIR_ROUNDS)),5_6_route_repair,5_5_route_repair)
+
+$(PNR_DIR)/5_6_route_repair.odb: $(foreach c,$(REPAIR_CORNERS),$(PNR_DIR)/5_5_route_repair_$(c).spef) \
+                                 flow/route_repair.tcl
+	$(call run_stage,route_repair,$(LATE_ENV) REPAIR_IN=5_5_route_repair REPAIR_OUT=5_6_route_repair)
+	@mv $(PNR_DIR)/logs/route_repair.log $(PNR_DIR)/logs/route_repair_func_3.log
+
 FINAL_NETLIST := $(PNR_DIR)/$(TOP)_final.v
 
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(FINAL_NETLIST) &: $(PNR_DIR)/5_5_route_repair.odb flow/finish.tcl
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(FINAL_NETLIST) &: $(PNR_DIR)/$(LAST_REPAIR).odb flow/finish.tcl
 	$(call run_stage,finish,$(LATE_ENV) FINAL_NETLIST=$(abspath $(FINAL_NETLIST)))
 
 # ----------------------------------------------------------------------
@@ -403,7 +413,7 @@ views-check-cases: $(HANDOFF_DIR)/logs/views.ok
 
 cts: $(PNR_DIR)/4_3_shift_repair.odb
 
-route: $(PNR_DIR)/5_5_route_repair.odb
+route: $(PNR_DIR)/$(LAST_REPAIR).odb
 
 final: $(PNR_DIR)/6_final.def $(PNR_DIR)/reports/6_final.rpt $(PNR_DIR)/reports/6_final.png
 
