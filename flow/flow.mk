@@ -434,7 +434,7 @@ SIGNOFF_CONFIGS := $(TOP) $(TOP)_100 $(TOP)_eco $(TOP)_100_eco $(TOP)_64 $(TOP)_
 SIGNOFF_LOGS    := $(BUILD_ROOT)/signoff_logs
 
 # The derivative's own checks, at 64 channels where they depend on the count
-DIE64_CHECKS    := clock-check check-floorplan-routed views-check-cases equiv-synth equiv-flow equiv-final \
+DIE64_CHECKS    := clock-check check-floorplan-routed views-check-cases equiv-synth equiv-flow equiv-final bench-cases \
                    own-checks test-mode ring-reset room-hold gates
 
 signoff_args = $(if $(findstring _eco,$(1)),-D build=$(BUILD) -D base=$(ECO_BASE_DIR))
