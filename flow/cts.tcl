@@ -193,11 +193,38 @@ foreach sink $east {
 }
 set cell_width [expr {($east_x1 - $east_x0) / $east_tap_columns}]
 set cell_height [expr {($east_y1 - $east_y0) / $east_tap_rows}]
-foreach sink $east {
-  lassign $sink iterm x y
-  set column [expr {min($east_tap_columns - 1, int(($x - $east_x0) / $cell_width))}]
-  set row [expr {min($east_tap_rows - 1, int(($y - $east_y0) / $cell_height))}]
-  lappend east_cell(east_${row}_$column) $sink
+if {$east_tap_split eq "area"} {
+  foreach sink $east {
+    lassign $sink iterm x y
+    set column [expr {min($east_tap_columns - 1, int(($x - $east_x0) / $cell_width))}]
+    set row [expr {min($east_tap_rows - 1, int(($y - $east_y0) / $cell_height))}]
+    lappend east_cell(east_${row}_$column) $sink
+  }
+} else {
+  # Columns and then the rows of each column hold equal numbers of sinks,
+  # where the registers crowd one part of the region
+  proc equal_parts {points axis parts} {
+    set sorted [lsort -real -index $axis $points]
+    set count [llength $sorted]
+    set result {}
+    for {set part 0} {$part < $parts} {incr part} {
+      set first [expr {$part * $count / $parts}]
+      set last [expr {($part + 1) * $count / $parts - 1}]
+      lappend result [lrange $sorted $first $last]
+    }
+    return $result
+  }
+  set column 0
+  foreach column_sinks [equal_parts $east 1 $east_tap_columns] {
+    set row 0
+    foreach cell_sinks [equal_parts $column_sinks 2 $east_tap_rows] {
+      if {[llength $cell_sinks] > 0} {
+        set east_cell(east_${row}_$column) $cell_sinks
+      }
+      incr row
+    }
+    incr column
+  }
 }
 foreach name [lsort [array names east_cell]] {
   dict set taps $name [centroid $east_cell($name)]

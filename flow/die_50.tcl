@@ -27,6 +27,13 @@ set supply_sources_file     supply_sources.toml
 set ingress_fence_height    1000.0
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The east taps each take one cell of an even grid over the east sinks
+set east_tap_split          area
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 

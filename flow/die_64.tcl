@@ -27,6 +27,15 @@ set supply_sources_file     supply_sources_64.toml
 set ingress_fence_height    1200.0
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The east taps each take an equal share of the east sinks, column by
+# column and row by row. On an even grid the crowded north held up to 400
+# sinks a tap, and the latest tap ran the tree to 3.53 ns at ss.
+set east_tap_split          count
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
@@ -35,7 +44,7 @@ set ingress_fence_height    1200.0
 # Without it detailed routing needed 37 passes there, with it 7.
 set route_adjustment        0.15
 
-# The input net of a buffer that the second round placed north of the tag
-# SRAM was routed round the crowded logic there, 1.03 ns of slew at ss, so
-# the die takes a third round
+# On the first kept layout the input net of a buffer that the second round
+# placed north of the tag SRAM was routed round the crowded logic there,
+# 1.03 ns of slew at ss, so the die takes a third round
 set route_repair_rounds     3
