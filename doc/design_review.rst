@@ -418,3 +418,50 @@ whole sign-off run was made.
 DR-42 was left open in release candidate 9f9dbfa, whose change was held to
 what the timing report asked for. Its fix and the directed test came in the
 next RTL change.
+
+
+Review of the 64-channel derivative
+===================================
+
+The plan for the derivative die, with its links to the earlier sections, was
+read against the requirements, and the three faults below were shown with
+their failing cases. The fourth row is a fault of the project's own checks
+that the derivative's first runs found.
+
++--------+--------------------------------------+----------+------------------------------------------+------------------------+
+| ID     | Failing case                         | Severity | Fix, or reason for none                  | Covered by             |
++========+======================================+==========+==========================================+========================+
+| D64-1  | With a minimum ingress reset of 691  | medium   | None needed. The specification's minimum | bench at 64 channels:  |
+|        | ns (a walk of 52 cycles), channel    |          | ingress reset of 1.5 us was derived from | test=ing_reset_abort,  |
+|        | 63's abort would be written about    |          | the walk over 64 channels (66 core       | reset_alone and        |
+|        | 870 ns after the reset's start,      |          | cycles). At 50 channels channels 50 to   | reset_all open channel |
+|        | after the SOP of a new packet on     |          | 63 are never open, so the case is new to | 63 before every        |
+|        | channel 63 selected at once after    |          | the derivative.                          | ingress reset and      |
+|        | the release.                         |          |                                          | select it first after  |
+|        |                                      |          |                                          | the release, at both   |
+|        |                                      |          |                                          | periods; bad case      |
+|        |                                      |          |                                          | bench_bad_walk_64 (run |
+|        |                                      |          |                                          | verif_05)              |
++--------+--------------------------------------+----------+------------------------------------------+------------------------+
+| D64-2  | Chains stay within one clock domain, | low      | The plan states the chain length by      | scan flush on the      |
+|        | and the ingress and ring domains     |          | domain. The chains stay under the        | derivative, with the   |
+|        | gain few flops, so nearly all new    |          | planned 900 and the limit of 1,000: 805  | longest chain of each  |
+|        | flops go to the nine core chains,    |          | (core), 671 (ingress) and 63 (ring).     | domain and a bad case  |
+|        | about 810 flops each rather than the |          |                                          | over 1,000 flops (run  |
+|        | 740 of an even spread.               |          |                                          | verif_06)              |
++--------+--------------------------------------+----------+------------------------------------------+------------------------+
+| D64-3  | At 46.5 % on a 7.1 mm2 die about     | low      | None. The cells limit is a ceiling on    | sign-off's die area    |
+|        | 49,000 cells fit, so a netlist of    |          | gross size, and the die area goal with   | goal and the routed    |
+|        | 89,000 cells passes the cells limit  |          | the project's utilization check holds    | floorplan check on the |
+|        | while its die misses the goal by 1.4 |          | the area.                                | derivative             |
+|        | mm2.                                 |          |                                          |                        |
++--------+--------------------------------------+----------+------------------------------------------+------------------------+
+| D64-4  | Found in the derivative's checks.    | medium   | The comparisons are made in seven bits,  | make DIE=64 formal and |
+|        | Every proof and the bench's ingress  |          | which gives the same result at 50        | the bench at 64        |
+|        | assertion compared a channel number  |          | channels. The unchanged proofs at 64     | channels (runs         |
+|        | with 6'(CHANNELS), which is 0 at 64  |          | failed or stopped with unsatisfiable     | verif_05 and verif_06) |
+|        | channels, so the proofs' index       |          | assumptions.                             |                        |
+|        | assertions could never hold and the  |          |                                          |                        |
+|        | ingress assertion would fail every   |          |                                          |                        |
+|        | poll.                                |          |                                          |                        |
++--------+--------------------------------------+----------+------------------------------------------+------------------------+

@@ -1338,6 +1338,117 @@ from the setting ``CORE_PERIOD_NS`` (12.8 or 10.0). Any other value stops the
 constraints with an error, and nothing else in them differs between the
 grades.
 
+64-channel derivative die
+=========================
+
+A second die carries the block with ``CHANNELS`` = 64, for line cards that map
+every channel of the mapper. It has the same RTL, SRAMs, clocks, modes, ports,
+pin edges and budgets as the base revision of the 50-channel die, at both
+speed grades, and no ECO revision. The SRAMs are already sized for 64 channels,
+so the dies differ in their per-channel logic and their outline. The sign-off
+bench may not override a parameter, so the channel count reaches the RTL as the
+define ``AGG_CHANNELS`` in the die's design description, and the RTL's default
+stays 50. The items of the derivative are listed below.
+
+==========================  ======================================================
+Item                        Derivative die
+==========================  ======================================================
+Channel define              ``AGG_CHANNELS`` = 64
+Build folder                ``build/die64`` (``make DIE=64``)
+Sign-off configurations     ``ajman_agg_64`` (78.125 MHz), ``ajman_agg_64_100``
+                            (100 MHz)
+Layout settings             shared stage settings and the die's own outline,
+                            ingress fence, tap split, routing adjustment, repair
+                            rounds and feed points
+==========================  ======================================================
+
+Size
+----
+
+Synthesis at 64 channels gives 44,832 logic cells, 8,643 registers and 58
+clock gates, against 37,250, 7,397 and 55 at 50 channels. The register file
+has 20 clock gates and the credit table 16. The routed layout holds 68,713
+cells with taps and fill left out of the count of logic.
+
+Outline
+-------
+
+The first placement at 64 channels, on the plan's outline, held 578,457 um2 of
+cells and 70,529 um2 of taps. On the 50-channel die the routed cells covered
+1.081 times the area placed at that stage, and at 64 channels that gives
+625,480 um2. With the taps at 1.02 % of the core and the 2.48 mm2 of macros,
+46 % utilization needs a core of 6.90 mm2. The core is 2.89 mm wide and
+2.39 mm high (6.91 mm2, aspect 1.21, that of the 50-channel die), and with the
+same margins the die is 2910.2 um by 2411.8 um (7.02 mm2), under the goal of
+7.1 mm2. The routed layout is held to 46 % within half a point by the same
+floorplan check (run place_07).
+
+Regions and pins
+----------------
+
+The macro array, the regions and the pins are derived from the outline by the
+same scripts, so they keep the places of section 11 relative to the core. The
+ingress region along the west edge is 1200 um high, where 1000 um left the
+mouth of the middle write channel crowded at 64 channels. The egress units,
+the credit table and the register file stay east of the array beside their
+readers. Their 64-way selects grow, but the southeast quarter stays nearly
+empty, because each per-channel field of the register file feeds a select in
+the scheduler, the credit table or the status receiver, and fencing the file
+south stretched every such net on the 50-channel die (run place_06). The
+crowded logic north of ``u_tag`` is relieved instead by global routing that
+holds back 15 % of each layer, which let detailed routing close in seven
+passes (run place_07). The band of low density along the north edge east of
+the array is kept, so that the ECO's pin move can be made on this die later.
+
+The pins lie on the same edges as on the 50-channel die. Their positions on
+the derivative's final layout are given below, in um along the edge.
+
+===========================================  =========  ======================
+Pins                                         Edge       Span
+===========================================  =========  ======================
+``spi_tdat``, ``spi_tctl``, ``spi_tstat``    east       2103.6 to 2244.3
+``ing_*``, ``ing_clk``                       west       908.1 to 1006.1
+``scan_in``                                  south      47.1 to 72.5
+``scan_out``                                 south      1445.5 to 1470.8
+resets, ``test_mode``, ``scan_en``,          south      2022.8 to 2075.8
+``ring_*``, ``ring_clk``
+``core_clk``                                 south      15.0
+===========================================  =========  ======================
+
+Clock tree
+----------
+
+The tree has the structure and limits of section 12. The east taps take
+equal shares of the east sinks, column by column and then row by row, because
+on an even grid over the east region the crowded north gave single taps up to
+400 sinks and the tree reached 3.53 ns at ss. The project's clock check on the
+derivative's routed layout gave the figures below (run place_07), with the
+SPI-4.2 output registers no later than the mean arrival of ``core_clk``.
+
+.. table:: core_clk tree of the 64-channel die
+
+   ==============  ==============  =========  ===================
+   Corner          Insertion (ns)  Skew (ns)  Port registers (ns)
+   ==============  ==============  =========  ===================
+   ss_100C_1v60    3.422           0.599      0.003
+   tt_025C_1v80    1.902           0.340      0.025
+   ff_n40C_1v95    1.287           0.244      0.028
+   ==============  ==============  =========  ===================
+
+Scan chains
+-----------
+
+The chains follow section 14. The ingress and ring domains gain few flops,
+so nearly all of the new ones go to the core chains.
+
+============  ========  ======  =====================
+Domain        Flops     Chains  Longest chain (flops)
+============  ========  ======  =====================
+``core_clk``  7,239     9       805
+``ing_clk``   1,341     2       671
+``ring_clk``  63        1       63
+============  ========  ======  =====================
+
 Changes from the architecture plan
 ==================================
 
