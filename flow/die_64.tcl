@@ -35,9 +35,12 @@ set ingress_fence_height    1200.0
 # sinks a tap, and the latest tap ran the tree to 3.53 ns at ss.
 set east_tap_split          count
 
-# Delay pads bring every group to within 0.15 ns of the latest, which cut
-# the skew at ss from 0.599 ns to 0.522 ns
-set pad_window              0.15
+# The delay pads and the gate leaves are smaller cells than on the
+# 50-channel die. The tree needs about 390 pads, and with the 50-channel
+# die's cells the workload took 126.5 mW at 78.125 MHz and 136.0 mW at
+# 100 MHz, over the goals of 125 mW and 135 mW.
+set pad_buffer              sky130_fd_sc_hd__clkbuf_2
+set gate_leaf_buffer        sky130_fd_sc_hd__clkbuf_8
 
 # ----------------------------------------------------------------------
 # Routing

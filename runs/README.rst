@@ -77,6 +77,11 @@ signoff_09 rel base 78  routed    +2.647        n/a           0.000  +0.082   0 
 signoff_09 rel base 100 routed    +0.722        n/a           0.000  +0.082   0     0       0.526     46.34%
 signoff_09 rel ECO 78   ECO       +2.647        n/a           0.000  +0.087   n/a   0       0.526     46.34%
 signoff_09 rel ECO 100  ECO       +0.619        n/a           0.000  +0.087   n/a   0       0.526     46.34%
+place_07 64 ch placed   placed    -0.645        +3.105        -100.6 n/a      n/a   n/a     0.578     45.28%
+place_07 64 ch routed   routed    n/a           n/a           n/a    n/a      0     992     n/a       n/a
+place_07 density 0.45   global    n/a           n/a           n/a    n/a      1,872 n/a     n/a       n/a
+place_07 fence 1200 um  routed    n/a           n/a           n/a    n/a      0     0       n/a       n/a
+place_07 adjust 0.15    routed    +0.538        n/a           0.000  +0.106   0     0       0.636     46.11%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -127,6 +132,9 @@ verif_03_ring_read_reset.rst       Read buffer without reset, ring read across a
 eco_04_clock_wires.rst             Clock tree nets held as special wiring in the ECO route
 verif_04_calendar_model.rst        Testbench maps each slot through the calendar in force
 signoff_09_release.rst             Release 1.2: whole run and release run at both grades
+place_07_derivative_outline.rst    Outline, ingress fence and routing of the 64-channel die
+verif_05_bench_64.rst              Testbench at 64 channels, D64-1 resets with channel 63
+verif_06_checks_64.rst             Own checks and proofs at 64 channels
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed

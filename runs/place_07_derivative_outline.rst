@@ -90,10 +90,66 @@ stage script is shared. The kept trial's routed layout had setup slack of
 +0.538 ns at ss at 10 ns, hold slack of +0.106 ns at ff and 66,861 cells.
 The layout that make builds from the committed settings is the same.
 
-4. Open
+4. Clock tree, repair and power
+-------------------------------
+
+The kept layout failed three checks. Sign-off's electrical check found the
+input of a buffer that the second repair round had placed north of the tag
+SRAM at 1.033 ns of slew at ss (limit 0.75 ns), on a net routed round the
+crowded logic. A third repair round on the extraction of the second cleared
+it, and the electrical check then passed all 19 items.
+
+The clock check found an insertion of 3.531 ns at ss, over 3.5 ns, at the
+write port clock of ``u_data_4``. On the even grid of east taps the crowded
+north gave single taps up to 400 sinks, the latest tap group arrived at
+3.341 ns before the delay pads, and the pads brought every other group up
+to it. With taps that take equal shares of the east sinks the latest group
+arrived at 3.210 ns, and the insertion met its limit, but the SPI-4.2 output
+registers then arrived 1 to 2 ps after the mean arrival of ``core_clk`` at
+ss, against the rule that they arrive no later.
+
+Sign-off's power goal failed at 100 MHz, 135.99 mW against 135 mW, and the
+same layout took 126.48 mW at 78.125 MHz against 125 mW. The tree's 386
+delay pads (``clkbuf_8``) took 4.1 mW and its 44 gate leaves (``clkbuf_16``)
+1.9 mW at 100 MHz, where the 50-channel die needs 121 pads. Smaller cells
+for both cut the power and, with the pad window of the 50-channel die,
+also brought the SPI-4.2 output registers ahead of the mean. The runs
+below changed the tree only, on the kept placement.
+
+=============================================== ========= ====== ============== =========== =============
+Run                                             Insertion Skew   SPI-4.2 output Power at    Clock check
+                                                ss (ns)   ss     registers      78.125 MHz
+                                                          (ns)   from the mean  (mW)
+=============================================== ========= ====== ============== =========== =============
+even tap grid (6 x 5)                           3.531     0.588  n/a            n/a         fail
+even grid of 6 x 7 taps                         3.644     0.700  n/a            n/a         fail
+even grid, pad window 0.25 ns                   3.467     0.588  n/a            n/a         pass (1)
+taps by equal sink counts                       3.422     0.599  +0.002 ns      n/a         fail
+equal counts, pad window 0.15 ns                3.409     0.522  +0.001 ns      126.48      fail
+equal counts, pad window 0.10 ns                3.583     0.693  n/a            n/a         fail
+equal counts, SPI-4.2 tap on the hub            3.613     0.671  n/a            n/a         fail
+equal counts, ``clkbuf_4`` pads                 3.478     0.620  earlier        n/a (2)     pass
+equal counts, ``clkbuf_4`` pads, leaves of at   3.573     0.678  n/a            n/a         fail
+most ``clkbuf_8``
+equal counts, ``clkbuf_4`` pads, ``clkbuf_8``   3.433     0.584  earlier        124.73      pass
+gate leaves
+equal counts, ``clkbuf_2`` pads, ``clkbuf_8``   3.404     0.625  0.034 earlier  124.24      pass
+gate leaves (kept)
+=============================================== ========= ====== ============== =========== =============
+
+(1) The flow's clock report only; the project's clock check with its SPI-4.2
+rule was not run on that layout. (2) 134.16 mW at 100 MHz. Runs with an
+even grid of 7 x 6 taps, a pad window of 0.30 ns and ``clkbuf_2`` pads
+alone were stopped or failed the check and are left out. A smaller pad
+window raises the mean but, at 0.10 ns, its pads pushed the insertion over
+the limit, and a tap on the hub itself loaded the hub and made every east
+column later.
+
+5. Open
 -------
 
-The trials ran their stages up to detailed routing on four threads. The
-committed flow, on eight, gave a final DEF byte for byte that of the kept
-trial. Only the kept run went past detailed routing, so the other
-settings were judged on routing alone.
+The trials ran their stages on four threads. The committed flow, on eight,
+gave final DEFs byte for byte those of the kept trials. Only the kept runs
+went past detailed routing, so the other settings were judged on routing
+or on the tree alone. The power at 100 MHz of the kept tree was not
+measured in a trial; the derivative's sign-off runs give it.
