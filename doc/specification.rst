@@ -1358,8 +1358,8 @@ Build folder                ``build/die64`` (``make DIE=64``)
 Sign-off configurations     ``ajman_agg_64`` (78.125 MHz), ``ajman_agg_64_100``
                             (100 MHz)
 Layout settings             shared stage settings and the die's own outline,
-                            ingress fence, tap split, routing adjustment, repair
-                            rounds and feed points
+                            ingress fence, tap split, pad and gate leaf cells,
+                            routing adjustment, repair rounds and feed points
 ==========================  ======================================================
 
 Size
@@ -1367,8 +1367,7 @@ Size
 
 Synthesis at 64 channels gives 44,832 logic cells, 8,643 registers and 58
 clock gates, against 37,250, 7,397 and 55 at 50 channels. The register file
-has 20 clock gates and the credit table 16. The routed layout holds 68,713
-cells with taps and fill left out of the count of logic.
+has 20 clock gates and the credit table 16.
 
 Outline
 -------
@@ -1418,21 +1417,25 @@ resets, ``test_mode``, ``scan_en``,          south      2022.8 to 2075.8
 Clock tree
 ----------
 
-The tree has the structure and limits of section 12. The east taps take
-equal shares of the east sinks, column by column and then row by row, because
-on an even grid over the east region the crowded north gave single taps up to
-400 sinks and the tree reached 3.53 ns at ss. The project's clock check on the
-derivative's routed layout gave the figures below (run place_07), with the
-SPI-4.2 output registers no later than the mean arrival of ``core_clk``.
+The tree has the structure and limits of section 12, with three settings of
+its own. The east taps take equal shares of the east sinks, column by column
+and then row by row, because on an even grid over the east region the crowded
+north gave single taps up to 400 sinks and the tree reached 3.53 ns at ss. The
+tree needs about 390 delay pads, against 121 on the 50-channel die, so the pads
+are ``clkbuf_2`` and the clock gates' leaves ``clkbuf_8``, which took the
+workload's power from 126.5 mW to 124.2 mW at 78.125 MHz (run place_07). The
+project's clock check on the derivative's routed layout gave the figures
+below, with the SPI-4.2 output registers 0.034 ns ahead of the mean arrival of
+``core_clk`` at ss.
 
 .. table:: core_clk tree of the 64-channel die
 
    ==============  ==============  =========  ===================
    Corner          Insertion (ns)  Skew (ns)  Port registers (ns)
    ==============  ==============  =========  ===================
-   ss_100C_1v60    3.422           0.599      0.003
-   tt_025C_1v80    1.902           0.340      0.025
-   ff_n40C_1v95    1.287           0.244      0.028
+   ss_100C_1v60    3.404           0.625      0.034
+   tt_025C_1v80    1.904           0.376      0.013
+   ff_n40C_1v95    1.289           0.276      0.021
    ==============  ==============  =========  ===================
 
 Scan chains

@@ -135,6 +135,7 @@ signoff_09_release.rst             Release 1.2: whole run and release run at bot
 place_07_derivative_outline.rst    Outline, ingress fence and routing of the 64-channel die
 verif_05_bench_64.rst              Testbench at 64 channels, D64-1 resets with channel 63
 verif_06_checks_64.rst             Own checks and proofs at 64 channels
+signoff_10_derivative.rst          Whole sign-off runs of the 64-channel die at both grades
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
@@ -144,4 +145,5 @@ the old outline, signoff_04_layout.png and signoff_04_eco_layout.png
 the base and ECO layouts of the whole run signoff_04, and
 signoff_07_layout.png and signoff_07_eco_layout.png those of the release
 1.1 run, and signoff_09_layout.png and signoff_09_eco_layout.png those of
-the release 1.2 runs.
+the release 1.2 runs, and signoff_10_derivative_layout.png the routed layout
+of the 64-channel die.
