@@ -4,7 +4,8 @@
 
 SBY           ?= sby
 FORMAL_DIR    ?= $(BUILD)/formal
-FORMAL_PROOFS := channel_index tag_limit hold_after_reset tag_pointer_reset onehot_select
+FORMAL_PROOFS := channel_index tag_limit hold_after_reset tag_pointer_reset onehot_select \
+                 tag_count_bit
 FORMAL_FILES  := $(wildcard tests/formal/*.sby tests/formal/*.sv)
 
 .PHONY: formal formal-cases
@@ -32,7 +33,8 @@ FORMAL_CASES := channel_index_bad_poll_wrap:channel_index \
                 tag_limit_bad_blind:tag_limit \
                 hold_after_reset_bad_pav:hold_after_reset \
                 tag_pointer_reset_bad_short_reset:tag_pointer_reset \
-                onehot_select_bad_offer_through:onehot_select
+                onehot_select_bad_offer_through:onehot_select \
+                tag_count_bit_bad_prefetch_three:tag_count_bit
 
 # At 64 channels the poll pointer wraps after 63 by its width alone, so the
 # copy without the wrap is the RTL itself, and its case is run at 50 only.
