@@ -135,6 +135,7 @@ signoff_09_release.rst             Release 1.2: whole run and release run at bot
 place_07_derivative_outline.rst    Outline, ingress fence and routing of the 64-channel die
 verif_05_bench_64.rst              Testbench at 64 channels, D64-1 resets with channel 63
 verif_06_checks_64.rst             Own checks and proofs at 64 channels
+verif_07_mutants_64.rst            Coverage and mutant survivors at 64 channels
 signoff_10_derivative.rst          Whole sign-off runs of the 64-channel die at both grades
 ================================== ===============================================
 

@@ -8,7 +8,9 @@ core cycle under the credit that the status channel grants. Watermarks, MaxBurst
 the status calendar load over an 8-bit register ring at 20 MHz. The block is one flat level,
 `ajman_agg`, in sky130hd, built with `CHANNELS` = 50. One die is sold in two speed grades,
 with the core clock at 78.125 MHz (5.0 Gb/s on SPI-4.2) or 100 MHz (6.4 Gb/s); one netlist
-and one layout per revision serve both.
+and one layout per revision serve both. A second die, the 64-channel derivative, carries the
+same RTL with `CHANNELS` = 64 at both grades, for line cards that map every channel of the
+mapper (section "64-channel derivative die" of the specification).
 
 ![routed layout of the base revision](runs/signoff_09_layout.png)
 
@@ -35,7 +37,17 @@ The release run has one check more in each configuration, the record check, whic
 figures with the recorded ones (not applicable in a run that records). Its netlists and DEFs are
 byte for byte those from which the figures below were read.
 
-`signoff/pending` lists no item.
+For the 50-channel die `signoff/pending` lists no item.
+
+**Release 1.3, the 64-channel derivative die beside release 1.2, is not yet released.** Its
+layout is built from the shared scripts with the die's own settings. The whole sign-off run of
+`ajman_agg_64` on the layout of commit 7bd9bc3 gave SIGNOFF FAIL (27 passed; failed: clocks,
+electrical, record): 252 clock pins at 178 ps of slew at tt against 150 ps, one pin 2 ps over
+the slew limit at ss, and no recorded figures yet. The run of `ajman_agg_64_100` on that layout
+was stopped unfinished. Each item is in `signoff/pending` (runs/signoff_10_derivative.rst). No
+run with `--record` of the six configurations, and no release run, has been made yet. The
+50-channel configurations were not run again after the change; their synthesized netlist, DEF,
+final netlist and ECO DEF are byte for byte those of release 1.2.
 
 ## Targets and results
 
@@ -81,6 +93,34 @@ outline, SRAMs, other pins), and adds the following. The SPI-4.2 lines come from
 | Equivalence with the frozen RTL | proved | ECO netlist = synthesized netlist = RTL (sign-off `equiv`, `make equiv-synth`) | same ECO |
 | SPI-4.2 pins | north edge, bits ascending west to east | spi_tstat, spi_tctl, spi_tdat from x 2547.71 to 2833.37 um | same ECO |
 
+### 64-channel derivative die
+
+The figures come from the whole sign-off run of `ajman_agg_64` on the layout of commit 7bd9bc3
+and the project's own checks on the same layout (runs/signoff_10_derivative.rst). The 100 MHz
+run of that layout did not finish; the 100 MHz column gives the figures of the earlier layout's
+whole run and of a trial, as marked.
+
+![routed layout of the 64-channel die](runs/signoff_10_derivative_layout.png)
+
+| Target | Specification | 64 channels, 78.125 MHz | 64 channels, 100 MHz | 50 channels (release 1.2), 78.125 / 100 MHz |
+|---|---|---|---|---|
+| Ingress acceptance, sustained workload, 64 channels | 100 % | 100 % | 100 % | 100.000 % / 100.000 % |
+| Status to first burst, worst over all runs | at most 12 core cycles | 10 | 10 | 10 / 10 |
+| Cells at synthesis | at most 90,000 (64 ch), 72,000 (50 ch) | 44,832 logic cells, 8,643 flops, 58 clock gates | same netlist | 37,250, 7,397, 55 |
+| Line and branch coverage | 90 % | 99.82 % and 99.47 % | 99.82 % and 99.47 % | 100 % and 99.74 % |
+| Mutants caught | 85 % and 70 % | 26 of 30 (86.7 %), 18 of 20 (90 %) | the same | 27 of 30, 18 of 20 |
+| Power on the workload, tt | at most 125 mW / 135 mW | 124.24 mW | 135.99 mW on the earlier layout (over), 134.16 mW in a trial | 117.9 / 125.7 mW |
+| Setup, func, ss / hold | >= 0 | +2.949 ns / +0.085 ns | +0.388 ns / +0.095 ns on the earlier layout | +2.647 / +0.722 ns, +0.082 ns |
+| Slew, capacitance, fanout | no pin over | 1 pin 2 ps over at ss (open) | none over on the earlier layout | none over |
+| Clock pin slew at tt | at most 150 ps | 177.92 ps, 252 pins over (open) | passed on the earlier layout | 123 ps |
+| Core clock insertion and skew, ss | at most 3.5 ns, 0.7 ns | 3.404 ns, 0.625 ns | same tree | 3.184 ns, 0.532 ns |
+| SPI-4.2 output registers against the mean `core_clk` arrival, ss | no later | 0.034 ns earlier | same tree | 0.066 ns earlier |
+| Port registers from their clock's mean arrival | within 0.4 ns | 0.124 ns at most (ing_clk, ss) | same tree | 0.135 ns |
+| Static IR drop, DRC, LVS, antennas, routing | as specified | pass | not finished | pass |
+| Utilization, outline | 46 % within 0.5, aspect at most 1.5, die at most 7.1 mm2 | 46.29 %, core 2890 x 2390 um (1.21), die 7.022 mm2 | same layout | 46.34 %, die 6.738 mm2 |
+| Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 805 flops | same layout | at most 676 flops |
+| Equivalence with the RTL at 64 channels | proved | synthesized and placed netlists by the project's jobs, final netlist by sign-off's `equiv` and `rtl` | same netlist | proved |
+
 ## Status
 
 Signed off: release 1.2 (commit 0d59f6e), both revisions at both speed grades, under the release
@@ -100,10 +140,28 @@ unit tests (`make gates`); the room flag's age at every arbiter selection at bot
 grades and 38 clock phases (`make ring-reset`); the ECO's clock wires held as in the base, and
 the trunk rule's spacing to every net the ECO reroutes (`make eco-trunk-spacing`).
 
-Open: no item of the release. Nothing is in `signoff/pending`.
+Done for the 64-channel derivative, after release 1.2: the channel define and the derivative's
+design descriptions; its locked limits and sign-off configurations at both grades; synthesis
+and the layout from the shared scripts with the die's own settings (outline 2890 x 2390 um
+derived from the placed and routed areas, a 1200 um ingress fence, 15 % of routing capacity
+held back, taps by equal sink counts, small delay pads and gate leaves, a third repair
+round); hand-off views in `build/die64/handoff/`; the bench at 64 channels at both grades
+with review finding D64-1's resets; the own checks, proofs and equivalence of the synthesized
+and placed netlists at 64 channels; the specification's section on the derivative and the
+review rows D64-1 to D64-4.
+
+Open: the 64-channel die's rows in `signoff/pending` (clock pin slew at tt after the smaller
+gate leaves, one pin 2 ps over the slew limit at ss, and its record), its 100 MHz run on the
+current layout, and release 1.3 (a whole run of the six configurations with `--record`,
+committed, and a release run from a clean checkout of that commit). The next layout to sign is
+the trial with `clkbuf_4` pads and `clkbuf_16` gate leaves (runs/place_07, section 4), whose
+power at 78.125 MHz was not measured.
 
 Mutant survivors 3, 5, 19, 95 and 99 remain at both
-grades. Survivor 3 (one channel's bit of the scheduler's one-hot select of a head tag written
+grades of the 50-channel die, and 5, 19, 21, 22, 95 and 100 at both grades of the 64-channel
+die (runs/verif_07_mutants_64.rst, where 22 and 100 are the 50-channel 3 and 99; the new proof
+`tag_count_bit` covers 21, and the proof of 100 at 64 channels was run only with its channel
+moved to 22). Survivor 3 (one channel's bit of the scheduler's one-hot select of a head tag written
 through) is observable but never reached by the bench's traffic; the k-induction proof
 `tests/formal/onehot_select` and its bad case catch it. Survivors 5, 19, 95 and 99 are proved
 unobservable by the SBY proofs in `tests/formal/` (`make formal`, outside CI). Survivor 9 is
@@ -127,6 +185,17 @@ crossing); the ECO's router holds the
 clock wires at the layer's own spacing, not the trunk rule's 0.6 um; the trunk spacing check
 (`make eco-trunk-spacing`, in `make eco-checks`) fails an ECO whose rerouted nets come closer,
 and on release 1.2 reads 0.705 um at the nearest (runs/eco_04_clock_wires.rst).
+
+Weaknesses of the derivative: the equivalence tool leaves its final netlist undecided, since it
+pairs none of the clock tree's 235 gate copies (three job settings tried), so `make
+equiv-final` is left out of `make signoff` and the final netlist rests on the sign-off's
+`equiv` and `rtl` checks; the power goal at 78.125 MHz is met by about 0.8 mW and the clock
+insertion by about 0.1 ns; the routed utilization of 46.29 % leaves 0.21 points of the window;
+at 64 channels `test=credit` leaves channel 63, which every frame sets again, out of its check
+of held credit, and at 50 channels the reset runs never find the walk's last channel (49)
+open, so a walk that stops one channel early passes the 50-channel bench
+(runs/verif_05_bench_64.rst); the proof `tag_limit` takes
+about 21 minutes at 64 channels (runs/verif_06_checks_64.rst).
 
 ## RTL freeze
 
@@ -165,6 +234,18 @@ base (runs/eco_04_clock_wires.rst). After release 1.2, the bench's `test=latency
 writing DATA_MAX_T values until its stimulus goal is met, which changes no run at seed 1
 (runs/verif_04_calendar_model.rst).
 
+After release 1.2, for the 64-channel derivative die, the top module takes its default
+channel count from the define `AGG_CHANNELS`, 50 when it is not defined, because the sign-off
+bench may not override a parameter and the derivative's design description must set 64. The
+50-channel netlists and layouts are byte for byte those of release 1.2. The bench follows the
+same define, compares channel numbers in seven bits where six read 64 as 0, reaches the states
+that used unbuilt channel numbers at 50 another way at 64, prints the channels whose credit the
+model left unchecked (`FIGURE credit_wild_channels`, 0 in every sign-off run), and at 64
+channels opens channel 63 before each ingress reset and selects it first after it (review
+D64-1, runs/verif_05_bench_64.rst). The own checks and proofs take the die's channel count
+(runs/verif_06_checks_64.rst). The layout scripts are shared, and the two dies differ in their
+settings only (`flow/die_50.tcl`, `flow/die_64.tcl`, runs/place_07_derivative_outline.rst).
+
 ## Releases
 
 The table gives each release and its figures. Each stays buildable from its commit.
@@ -199,13 +280,25 @@ simulation and equivalence checking, with their versions and the step each one r
 described in [tools/README.rst](tools/README.rst).
 
 The sign-off configurations are `signoff/ajman_agg.toml` and `signoff/ajman_agg_eco.toml`
-(78.125 MHz) and `signoff/ajman_agg_100.toml` and `signoff/ajman_agg_100_eco.toml` (100 MHz).
-The 100 MHz ones read the design description that `make grades` writes from design.json with
-the core period of that grade, so that the bench runs at 10 ns.
+(78.125 MHz) and `signoff/ajman_agg_100.toml` and `signoff/ajman_agg_100_eco.toml` (100 MHz)
+for the 50-channel die, and `signoff/ajman_agg_64.toml` (78.125 MHz) and
+`signoff/ajman_agg_64_100.toml` (100 MHz) for the 64-channel die. All but the first read a
+design description that `make grades` writes from design.json with the core period of the
+grade and, for the derivative, the define `AGG_CHANNELS=64`. Every make target builds the
+50-channel die into `build/` by default and the derivative into `build/die64/` with `DIE=64`
+(`make DIE=64 final gds views`).
 
-The test command, which CI runs on every landing together with the flow through placement:
+The test command, which CI runs on every landing:
 
     signoff run signoff/ajman_agg.toml --only lock,design,bench,coverage,mutants
+
+CI also runs, at 50 channels, the bench at 10 ns and its failing cases, the flow through
+placement with its checks, the equivalence of the placed netlist, the early sign-off on the
+placed layout, and the room flag, clock gate, test mode, ring reset and own-check cases; at 64
+channels it runs the lock check of the derivative's limits (within the lock group above) and
+the bench at 12.8 ns. The derivative's layout, its own checks, its bench at 10 ns, coverage,
+mutants and its bench case run in `make signoff`, outside CI, because CI already takes about
+25 minutes against its aim of 20.
 
 Other targets:
 
@@ -221,13 +314,14 @@ Other targets:
 | `make test-mode test-mode-cases` | the core reset from its pin in test mode, and its failing case |
 | `make ring-reset ring-reset-cases` | a ring read across a core reset at both grades, and its failing case |
 | `make bench-cases` | the bench's failing cases, each a patched copy of the RTL |
-| `make grades` | the design description of the 100 MHz grade, into `build/grades/` |
+| `make grades` | the design descriptions of the 100 MHz grade and of the derivative at both grades, into `build/grades/` |
 | `make formal formal-cases` | SBY proofs of mutant survivors and channel numbers (outside CI) |
 | `make model` | the two protocol models (outside CI; needs the rumur package) |
 | `make views` | hand-off views of the base revision into `build/handoff/` |
 | `make eco eco-gds eco-views` | the ECO revision from the routed base, into `build/eco/` and `build/eco/handoff/` |
 | `make eco-checks` | clock-tree, disturbance and trunk spacing checks of the ECO, and the base's own checks on it |
-| `make signoff` | both revisions from a clean checkout, every own check, the sign-off command on each revision at each grade |
+| `make DIE=64 TARGET` | any target above for the 64-channel die, into `build/die64/` |
+| `make signoff` | both dies and the ECO revision from a clean checkout, every own check, the sign-off command on the six configurations |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars |
 
 ## Layout of the repository
