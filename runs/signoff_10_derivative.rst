@@ -13,7 +13,7 @@ were compared byte for byte with release 1.2's after every change of the
 shared scripts, and were the same. The verdict lines read::
 
     ajman_agg_64      SIGNOFF FAIL ajman_agg_64 (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
-    ajman_agg_64_100  not finished when this record was written (section 5)
+    ajman_agg_64_100  killed for want of memory after the grid check (section 5)
 
 2. Items that failed
 --------------------
@@ -84,9 +84,9 @@ none of the tree's 235 clock gate copies; the sign-off's ``equiv`` and
 -------
 
 The 100 MHz run had passed lock, design, size, structure, equiv, crossings,
-coverage, rtl, bench, placement and grid when the session's work was
-landed, and was stopped unfinished; its figures are not known for this
-layout. On the earlier layout with taps by equal sink counts and the
+coverage, rtl, bench, placement and grid when the kernel killed it for want
+of memory (exit 137), with the 78.125 MHz run and other jobs sharing the
+machine's 47 GB; its other figures are not known for this layout. On the earlier layout with taps by equal sink counts and the
 50-channel die's pad and gate leaf cells, a whole 100 MHz run passed its
 clocks and electrical checks and failed only its power goal, 135.99 mW
 against 135 mW, and its record check (setup +0.388 ns, hold +0.095 ns). A

@@ -44,7 +44,7 @@ layout is built from the shared scripts with the die's own settings. The whole s
 `ajman_agg_64` on the layout of commit 7bd9bc3 gave SIGNOFF FAIL (27 passed; failed: clocks,
 electrical, record): 252 clock pins at 178 ps of slew at tt against 150 ps, one pin 2 ps over
 the slew limit at ss, and no recorded figures yet. The run of `ajman_agg_64_100` on that layout
-was stopped unfinished. Each item is in `signoff/pending` (runs/signoff_10_derivative.rst). No
+was killed for want of memory, with other runs beside it, after its grid check. Each item is in `signoff/pending` (runs/signoff_10_derivative.rst). No
 run with `--record` of the six configurations, and no release run, has been made yet. The
 50-channel configurations were not run again after the change; their synthesized netlist, DEF,
 final netlist and ECO DEF are byte for byte those of release 1.2.
@@ -97,7 +97,7 @@ outline, SRAMs, other pins), and adds the following. The SPI-4.2 lines come from
 
 The figures come from the whole sign-off run of `ajman_agg_64` on the layout of commit 7bd9bc3
 and the project's own checks on the same layout (runs/signoff_10_derivative.rst). The 100 MHz
-run of that layout did not finish; the 100 MHz column gives the figures of the earlier layout's
+run of that layout was killed for want of memory before its end; the 100 MHz column gives the figures of the earlier layout's
 whole run and of a trial, as marked.
 
 ![routed layout of the 64-channel die](runs/signoff_10_derivative_layout.png)
@@ -116,7 +116,7 @@ whole run and of a trial, as marked.
 | Core clock insertion and skew, ss | at most 3.5 ns, 0.7 ns | 3.404 ns, 0.625 ns | same tree | 3.184 ns, 0.532 ns |
 | SPI-4.2 output registers against the mean `core_clk` arrival, ss | no later | 0.034 ns earlier | same tree | 0.066 ns earlier |
 | Port registers from their clock's mean arrival | within 0.4 ns | 0.124 ns at most (ing_clk, ss) | same tree | 0.135 ns |
-| Static IR drop, DRC, LVS, antennas, routing | as specified | pass | not finished | pass |
+| Static IR drop, DRC, LVS, antennas, routing | as specified | pass | pass on the earlier layout | pass |
 | Utilization, outline | 46 % within 0.5, aspect at most 1.5, die at most 7.1 mm2 | 46.29 %, core 2890 x 2390 um (1.21), die 7.022 mm2 | same layout | 46.34 %, die 6.738 mm2 |
 | Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 805 flops | same layout | at most 676 flops |
 | Equivalence with the RTL at 64 channels | proved | synthesized and placed netlists by the project's jobs, final netlist by sign-off's `equiv` and `rtl` | same netlist | proved |
@@ -152,7 +152,7 @@ review rows D64-1 to D64-4.
 
 Open: the 64-channel die's rows in `signoff/pending` (clock pin slew at tt after the smaller
 gate leaves, one pin 2 ps over the slew limit at ss, and its record), its 100 MHz run on the
-current layout, and release 1.3 (a whole run of the six configurations with `--record`,
+current layout (killed for want of memory), and release 1.3 (a whole run of the six configurations with `--record`,
 committed, and a release run from a clean checkout of that commit). The next layout to sign is
 the trial with `clkbuf_4` pads and `clkbuf_16` gate leaves (runs/place_07, section 4), whose
 power at 78.125 MHz was not measured.
