@@ -560,12 +560,34 @@ proc input_iterm {inst} {
   }
 }
 
+# Half perimeter (um) of a leaf point and the clock pins it drives
+proc leaf_span {x y iterms} {
+  set xs [list $x]
+  set ys [list $y]
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lappend xs [microns $pin_x]
+    lappend ys [microns $pin_y]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Gate leaves
+# A widely spread group takes the wide buffer, since the wire of its net
+# sets the clock pin slew
 set gate_leaf_insts {}
+set wide_leaves 0
 foreach leaf $gate_leaves {
   lassign $leaf name x y registers gated_net
-  lappend gate_leaf_insts [add_clock_cell $name $gate_leaf_buffer $x $y $registers $gated_net]
+  set master $gate_leaf_buffer
+  if {[leaf_span $x $y $registers] > $gate_leaf_wide_span} {
+    set master $gate_leaf_wide_buffer
+    incr wide_leaves
+  }
+  lappend gate_leaf_insts [add_clock_cell $name $master $x $y $registers $gated_net]
 }
+puts "gate leaves: [llength $gate_leaves], $wide_leaves of them wider than $gate_leaf_wide_span um take $gate_leaf_wide_buffer"
 
 # Taps, then the trunk and branches upwards
 set tap_nets {}

@@ -38,9 +38,14 @@ set east_tap_split          count
 # The delay pads and the gate leaves are smaller cells than on the
 # 50-channel die. The tree needs about 390 pads, and with the 50-channel
 # die's cells the workload took 126.5 mW at 78.125 MHz and 136.0 mW at
-# 100 MHz, over the goals of 125 mW and 135 mW.
+# 100 MHz, over the goals of 125 mW and 135 mW. With every gate leaf a
+# clkbuf_8, the widest groups' clock pins reached 178 ps at tt (limit
+# 150 ps), so a leaf whose registers span more than 150 um (half perimeter,
+# about a third of the leaves) keeps the clkbuf_16; the narrower leaves
+# reached at most 135 ps.
 set pad_buffer              sky130_fd_sc_hd__clkbuf_2
 set gate_leaf_buffer        sky130_fd_sc_hd__clkbuf_8
+set gate_leaf_wide_span     150.0
 
 # ----------------------------------------------------------------------
 # Routing
@@ -51,7 +56,13 @@ set gate_leaf_buffer        sky130_fd_sc_hd__clkbuf_8
 # Without it detailed routing needed 37 passes there, with it 7.
 set route_adjustment        0.15
 
-# On the first kept layout the input net of a buffer that the second round
-# placed north of the tag SRAM was routed round the crowded logic there,
-# 1.03 ns of slew at ss, so the die takes a third round
-set route_repair_rounds     3
+# Repair buffers that a round places in the crowded logic north of the tag
+# SRAM can get input nets routed round it, longer than repair foresaw:
+# 1.03 ns of slew at ss after two rounds on the first kept layout, and
+# after three rounds on the layout with the wide gate leaves one net at
+# 1.32 ns, a buffer of the third round whose 73 um net was routed over
+# about a millimetre. The fourth round split it again, and sign-off's
+# electrical check then passed. The slew margin of these rounds is twice
+# the 50-channel die's.
+set route_repair_rounds     4
+set route_slew_margin       20

@@ -213,7 +213,7 @@ $(PNR_DIR)/$(1)_$(2).spef: $(PNR_DIR)/$(1).odb flow/extract.tcl
 	  EXTRACT_SPEF=$$(abspath $$@) $(PNR_RUN) -log $(PNR_DIR)/logs/extract_$(1)_$(2).log flow/extract.tcl \
 	  > /dev/null 2>&1 || { tail -5 $(PNR_DIR)/logs/extract_$(1)_$(2).log; exit 1; }
 endef
-$(foreach s,5_2_route_detail 5_3_route_shift 5_4_route_repair 5_5_route_repair,$(foreach c,$(REPAIR_CORNERS),$(eval $(call extract_stage,$(s),$(c)))))
+$(foreach s,5_2_route_detail 5_3_route_shift 5_4_route_repair 5_5_route_repair 5_6_route_repair,$(foreach c,$(REPAIR_CORNERS),$(eval $(call extract_stage,$(s),$(c)))))
 
 # Hold of the shift paths first, whose scan ports have their own clocks,
 # then the functional repair of slew, load and hold on the newest
@@ -237,15 +237,21 @@ $(PNR_DIR)/5_5_route_repair.odb: $(foreach c,$(REPAIR_CORNERS),$(PNR_DIR)/5_4_ro
 	$(call run_stage,route_repair,$(LATE_ENV) REPAIR_IN=5_4_route_repair REPAIR_OUT=5_5_route_repair)
 	@mv $(PNR_DIR)/logs/route_repair.log $(PNR_DIR)/logs/route_repair_func_2.log
 
-# The die's settings give the number of functional repair rounds; the
-# 64-channel die takes a third on the extraction after the second
-ROUTE_REPAIR_ROUNDS := $(shell sed -n 's/^set route_repair_rounds *//p' flow/die_$(DIE).tcl)
-LAST_REPAIR         := $(if $(filter 3,$(ROUTE_REPAIR_ROUNDS)),5_6_route_repair,5_5_route_repair)
+# The die's settings give the number of functional repair rounds, two to
+# four; each further round repairs on the extraction of the one before
+ROUTE_REPAIR_ROUNDS := $(lastword $(shell sed -n 's/^set route_repair_rounds *//p' flow/die_$(DIE).tcl))
+LAST_REPAIR         := $(or $(word $(ROUTE_REPAIR_ROUNDS),- 5_5_route_repair 5_6_route_repair 5_7_route_repair), \
+                         $(error route_repair_rounds of die $(DIE) must be 2, 3 or 4))
 
 $(PNR_DIR)/5_6_route_repair.odb: $(foreach c,$(REPAIR_CORNERS),$(PNR_DIR)/5_5_route_repair_$(c).spef) \
                                  flow/route_repair.tcl
 	$(call run_stage,route_repair,$(LATE_ENV) REPAIR_IN=5_5_route_repair REPAIR_OUT=5_6_route_repair)
 	@mv $(PNR_DIR)/logs/route_repair.log $(PNR_DIR)/logs/route_repair_func_3.log
+
+$(PNR_DIR)/5_7_route_repair.odb: $(foreach c,$(REPAIR_CORNERS),$(PNR_DIR)/5_6_route_repair_$(c).spef) \
+                                 flow/route_repair.tcl
+	$(call run_stage,route_repair,$(LATE_ENV) REPAIR_IN=5_6_route_repair REPAIR_OUT=5_7_route_repair)
+	@mv $(PNR_DIR)/logs/route_repair.log $(PNR_DIR)/logs/route_repair_func_4.log
 
 FINAL_NETLIST := $(PNR_DIR)/$(TOP)_final.v
 
@@ -425,12 +431,14 @@ clock-check: $(PNR_DIR)/reports/6_final_clocks.rpt
 # with its ECO revision, and the 64-channel die), the project's own checks
 # on each, then the sign-off command on the six configurations, two side
 # by side, each on SIGNOFF_CORES cores with its output in a log of its own.
-# One run takes up to about 16 GB, so four at once ran out of the machine's
-# 47 GB. SIGNOFF_FLAGS=--release applies the release bars.
+# The dies build side by side, and so do their own checks. The 64-channel
+# runs come first, since they take longest. One run takes up to about
+# 16 GB, so four at once ran out of the machine's 47 GB.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS    ?=
 SIGNOFF_CORES    ?= 6
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_CONFIGS := $(TOP) $(TOP)_100 $(TOP)_eco $(TOP)_100_eco $(TOP)_64 $(TOP)_64_100
+SIGNOFF_CONFIGS := $(TOP)_64 $(TOP)_64_100 $(TOP) $(TOP)_100 $(TOP)_eco $(TOP)_100_eco
 SIGNOFF_LOGS    := $(BUILD_ROOT)/signoff_logs
 
 # The derivative's own checks, at 64 channels where they depend on the
@@ -442,14 +450,26 @@ DIE64_CHECKS    := clock-check check-floorplan-routed views-check-cases equiv-sy
 
 signoff_args = $(if $(findstring _eco,$(1)),-D build=$(BUILD) -D base=$(ECO_BASE_DIR))
 
-.PHONY: signoff signoff-configs $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+.PHONY: signoff signoff-build-50 signoff-build-64 signoff-checks-50 signoff-checks-64 signoff-configs \
+        $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
 
 signoff:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(HANDOFF_DIR) $(ECO_DIR) $(GRADES_DIR) $(SIGNOFF_LOGS) $(BUILD_ROOT)/die64
+	$(MAKE) -j 2 signoff-build-50 signoff-build-64
+	status=0; \
+	$(MAKE) -j 2 -k signoff-checks-50 signoff-checks-64 || status=1; \
+	$(MAKE) signoff-configs || status=1; \
+	exit $$status
+
+signoff-build-50:
 	$(MAKE) synth grades
 	$(MAKE) final gds views
 	$(MAKE) eco eco-gds eco-views
+
+signoff-build-64:
 	$(MAKE) DIE=64 synth final gds views
+
+signoff-checks-50:
 	status=0; \
 	$(MAKE) -k clock-check || status=1; \
 	$(MAKE) check-floorplan-routed || status=1; \
@@ -457,9 +477,10 @@ signoff:
 	$(MAKE) equiv-synth || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) -k eco-checks eco-checks-cases || status=1; \
-	$(MAKE) -k DIE=64 $(DIE64_CHECKS) || status=1; \
-	$(MAKE) signoff-configs || status=1; \
 	exit $$status
+
+signoff-checks-64:
+	$(MAKE) -k DIE=64 $(DIE64_CHECKS)
 
 # Each run's log is printed whole once the run ends
 signoff-configs: $(GRADE_JSONS)

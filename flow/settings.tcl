@@ -148,6 +148,11 @@ set east_tap_rows           5
 # clock pins under the 150 ps slew limit at tt
 set gate_group_size         20
 set gate_group_span         250.0
+
+# A gate leaf whose registers and leaf spread over more than this half
+# perimeter (um) takes the wide buffer in place of gate_leaf_buffer
+set gate_leaf_wide_buffer   sky130_fd_sc_hd__clkbuf_16
+set gate_leaf_wide_span     150.0
 set gate_branch_size        14
 set gate_branch_span        500.0
 set gate_hub_count          3
