@@ -134,16 +134,59 @@ most ``clkbuf_8``
 equal counts, ``clkbuf_4`` pads, ``clkbuf_8``   3.433     0.584  earlier        124.73      pass
 gate leaves
 equal counts, ``clkbuf_2`` pads, ``clkbuf_8``   3.404     0.625  0.034 earlier  124.24      pass
-gate leaves (kept)
+gate leaves (first kept)
+equal counts, ``clkbuf_2`` pads, ``clkbuf_8``   3.432     0.657  0.037 earlier  124.27 (3)  pass
+gate leaves, ``clkbuf_16`` where wider than
+150 um (kept)
 =============================================== ========= ====== ============== =========== =============
 
 (1) The flow's clock report only; the project's clock check with its SPI-4.2
-rule was not run on that layout. (2) 134.16 mW at 100 MHz. Runs with an
+rule was not run on that layout. (2) 134.16 mW at 100 MHz. (3) 133.59 mW at
+100 MHz. Runs with an
 even grid of 7 x 6 taps, a pad window of 0.30 ns and ``clkbuf_2`` pads
 alone were stopped or failed the check and are left out. A smaller pad
 window raises the mean but, at 0.10 ns, its pads pushed the insertion over
 the limit, and a tap on the hub itself loaded the hub and made every east
 column later.
+
+The first kept tree failed sign-off's clock pin slew at tt: 177.92 ps at
+the registers of 16 gate leaves, against 150 ps (run signoff_10). A table of
+every ``clkbuf_8`` gate leaf of that layout, from sign-off's layout and its
+tt parasitics, set each leaf's worst clock pin slew beside its sink count and
+the half perimeter of its registers and itself:
+
+=====================  ======  ===============  =====================
+Half perimeter (um)    Leaves  Mean slew (ps)   Worst slew (ps)
+=====================  ======  ===============  =====================
+under 50               28      29               42
+50 to 100              60      79               104
+100 to 150             86      101              135
+150 to 200             53      122              176
+200 to 250             48      132              178
+=====================  ======  ===============  =====================
+
+The slew follows the spread of a leaf's registers, so the leaves wider than
+150 um (100 of the 275) keep the ``clkbuf_16`` of the 50-channel die, and the
+narrower ones stay ``clkbuf_8``. The tree was built again from the kept
+placement. Sign-off's clocks check then passed with 131.95 ps at tt
+(``--only slack,clocks,electrical`` of ``ajman_agg_64_100``), and its power
+check gave 124.27 mW at 78.125 MHz and 133.59 mW at 100 MHz (``--only
+power``). A trial with the limit at 120 um (150 leaves widened) was stopped during
+its first repair round, once the 150 um trial had passed; it was not
+measured.
+
+The same run failed the electrical check at both corners: one net at 1.32 ns
+of slew at ss (limit 0.75 ns), from ``load_slew39737``, a buffer of the third
+repair round, to ``load_slew39661`` 73 um north of it. Its route ran about
+280 um west and 340 um north round the crowded logic north of ``u_tag``, with
+three antenna diodes on it. These rounds ran with a slew margin of 20 %,
+twice the 50-channel die's. A fourth round on the third's extraction began
+with that net and five more pins over the limit, added or resized 7 cells and
+routed 10 nets again. On the result every slew, load and fanout item of
+the electrical check passed (the one item that failed was the open row of
+the earlier layout, which then had nothing under it), with setup +0.490 ns and hold +0.091 ns at 100 MHz (``--only
+slack,electrical``). That layout is kept: clkbuf_16 for the wide gate leaves,
+four repair rounds and the 20 % slew margin.
 
 5. Open
 -------

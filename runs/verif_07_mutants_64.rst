@@ -94,8 +94,8 @@ Number  Draw     Change                                              50 ch   Dis
 95      control  rtl/fifo_mgr.sv:102: ``tags_14[22]`` inverted       95      no output changes,
                                                                              ``tag_limit``
 100     control  rtl/burst_sched.sv:584: ``rst_n`` stuck at 1 in     99      no output changes,
-                 the clear of ``tag_rd_q``, channel 22                       ``tag_pointer_reset`` with
-                                                                             channel 22, scratch copy only
+                 the clear of ``tag_rd_q``, channel 22                       ``tag_pointer_reset``, task
+                                                                             ``die64`` (channel 22)
 ======  =======  ==================================================  ======  ==============================
 
 Survivors 5, 19 and 95 are the same mutants as at 50 channels. The proof
@@ -112,9 +112,14 @@ applies it to ``tag_rd_q[22]``, where the 50-channel draw applied it to
 channel 8 only, so its task ``die64`` passes but does not cover the mutant as
 drawn. A scratch copy of the proof with channel 22 in the substitution and
 ``KEPT=22`` passed both its tasks at 64 channels (trace of 8 cycles and the
-induction, 4 minutes). The proof keeps its channel 8 in the repository, and
-survivor 100 rests on that scratch run until the channel becomes a setting of
-the task.
+induction, 4 minutes). The kept channel is now a setting of each task: 8 for
+``die50`` and 22 for ``die64``. On that proof all four tasks passed (sby,
+``proof_die50``, ``trace_die50``, ``proof_die64``, ``trace_die64``, about
+two minutes with two jobs), and its bad case, a core reset of a single
+cycle, failed the trace of ``die64`` at 64 channels, as it must (its
+induction ended in a solver error while writing the trace, after the
+induction had failed). Survivor 100 thus rests on the proof's task
+``die64``.
 
 Survivor 22 is survivor 3 of the 50-channel die. Its disposition does not
 change at 64 channels. The task ``die64`` of ``onehot_select`` proves that the
