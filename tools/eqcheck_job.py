@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--golden-x", choices=("free", "dont_care"), required=True,
                         help="what an x of the RTL may stand for")
     parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--paired", action="store_true",
+                        help="compare register by register, with copies of clock gates")
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
 
@@ -84,7 +86,18 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {listed(str(Path(lib).resolve()) for lib in args.lib)}",
-        "mode: replace",
+    ]
+    if args.paired:
+        # A routed netlist keeps every register of the synthesized one by
+        # name, and the clock tree copies the clock gates. Register by
+        # register, with the copies of a gate taken to power up alike and a
+        # library gate standing for its registers' enable, the search pairs
+        # them. In mode replace it found no partner for any copy (235 at 64
+        # channels) and ended INCONCLUSIVE.
+        lines += ["registers: paired", "cloned_gates: allow", "clock_gates: as_enables"]
+    else:
+        lines.append("mode: replace")
+    lines += [
         # With CHANNELS below 64 the RTL reads per-channel state by a 6-bit
         # channel number, and a number at or above CHANNELS reads x. No such
         # number is ever formed, but the search cannot show it: at 50 channels

@@ -84,7 +84,7 @@ define eqcheck_run
 	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
 
-.PHONY: equiv equiv-synth equiv-flow equiv-final
+.PHONY: equiv equiv-synth equiv-flow equiv-final equiv-final-case
 equiv: equiv-synth
 
 equiv-synth: $(SYNTH_NETLIST)
@@ -97,12 +97,40 @@ equiv-flow: $(SYNTH_NETLIST) $(EQ_FLOW_NETLIST)
 	@mkdir -p $(EQ_DIR)/flow
 	$(call eqcheck_run,$(EQ_DIR)/flow,$(EQ_FLOW_NETLIST),--constant scan_en=0 --strip scan_out,--remove-port scan_out)
 
-# The routed layout's final netlist, in the same way
+# The routed layout's final netlist, in the same way, register by register,
+# since the clock tree copies the clock gates. At 50 channels the job would
+# need an x of the RTL taken as any value as well, which eqcheck allows only
+# with free registers (UNCHECKABLE-SETUP with registers paired), and with
+# golden_x free and registers paired it had no verdict after 25 minutes; there
+# the sign-off's equiv and rtl checks prove the final netlist.
 EQ_FINAL_NETLIST ?= $(BUILD)/pnr/$(TOP)_final.v
+EQ_FINAL_DIE      = $(if $(DIE_DEFINES),,$(error equiv-final runs at 64 channels only (make DIE=64): see tools/tools.mk))
 
 equiv-final: $(SYNTH_NETLIST) $(EQ_FINAL_NETLIST)
+	@: $(EQ_FINAL_DIE)
 	@mkdir -p $(EQ_DIR)/final
-	$(call eqcheck_run,$(EQ_DIR)/final,$(EQ_FINAL_NETLIST),--constant scan_en=0 --strip scan_out,--remove-port scan_out)
+	$(call eqcheck_run,$(EQ_DIR)/final,$(EQ_FINAL_NETLIST),--constant scan_en=0 --strip scan_out --paired,--remove-port scan_out)
+
+# The same job on a copy of the final netlist whose first nand2_1 is a
+# nor2_1 must not pass, and must name that cell as the suspect
+EQ_CASE_DIR := $(EQ_DIR)/final_case
+
+equiv-final-case: $(SYNTH_NETLIST) $(EQ_FINAL_NETLIST)
+	@: $(EQ_FINAL_DIE)
+	@mkdir -p $(EQ_CASE_DIR)
+	sed '0,/^ *sky130_fd_sc_hd__nand2_1 /s// sky130_fd_sc_hd__nor2_1 /' $(EQ_FINAL_NETLIST) > $(EQ_CASE_DIR)/bad_final.v
+	@! cmp -s $(EQ_FINAL_NETLIST) $(EQ_CASE_DIR)/bad_final.v || { echo "equiv-final-case: no nand2_1 to change"; exit 1; }
+	$(PYTHON) tools/eqcheck_job.py --work $(EQ_CASE_DIR)/job --netlist $(EQ_CASE_DIR)/bad_final.v --hints $(SYNTH_DIR)/stages \
+	    $(EQ_JOB_FLAGS) --constant scan_en=0 --strip scan_out --paired
+	$(SYNTH_TOOL) ref --top $(TOP) $(EQ_LIB_FLAGS) $(addprefix -G,$(SYNTH_PARAMS)) $(addprefix -D,$(SYNTH_DEFINES)) --remove-port scan_out \
+	    -o $$(realpath $(EQ_CASE_DIR)/job)/in/ref.v --findings $$(realpath $(EQ_CASE_DIR)/job)/in/ref.findings $(RTL_FILES)
+	@cell=$$(sed -n 's/^ *sky130_fd_sc_hd__nand2_1 \([^ ]*\) .*/\1/p' $(EQ_FINAL_NETLIST) | head -1); \
+	cd $$(realpath $(EQ_CASE_DIR)/job) && if $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; then \
+	  echo "equiv-final-case: the netlist with $$cell made a nor2_1 passes"; exit 1; fi; \
+	  grep -o 'Verdict: [A-Z ]*([a-z 0-9]*)' eqcheck.log | head -1; \
+	  grep -q "suspect: $$cell (sky130_fd_sc_hd__nor2_1)" eqcheck.log \
+	    || { echo "equiv-final-case: the job does not name $$cell as the suspect"; exit 1; }; \
+	  echo "equiv-final-case: the netlist with $$cell made a nor2_1 fails, naming it as the suspect, as it must"
 
 # ----------------------------------------------------------------------
 # Bench runs for local use
