@@ -442,11 +442,10 @@ SIGNOFF_CONFIGS := $(TOP)_64 $(TOP)_64_100 $(TOP) $(TOP)_100 $(TOP)_eco $(TOP)_1
 SIGNOFF_LOGS    := $(BUILD_ROOT)/signoff_logs
 
 # The derivative's own checks, at 64 channels where they depend on the
-# count. The equivalence tool leaves the final netlist undecided, since it
-# pairs none of the tree's clock gate copies, so make equiv-final stays out;
-# the sign-off's equiv and rtl checks prove that netlist.
-DIE64_CHECKS    := clock-check check-floorplan-routed views-check-cases equiv-synth equiv-flow bench-cases \
-                   own-checks test-mode ring-reset room-hold gates
+# count, with the final netlist's equivalence and its bad case, which run at
+# 64 channels only (tools/README.rst, section 5)
+DIE64_CHECKS    := clock-check check-floorplan-routed views-check-cases equiv-synth equiv-flow equiv-final \
+                   equiv-final-case bench-cases own-checks test-mode ring-reset room-hold gates
 
 signoff_args = $(if $(findstring _eco,$(1)),-D build=$(BUILD) -D base=$(ECO_BASE_DIR))
 
