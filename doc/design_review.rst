@@ -426,7 +426,8 @@ Review of the 64-channel derivative
 The plan for the derivative die, with its links to the earlier sections, was
 read against the requirements, and the three faults below were shown with
 their failing cases. The fourth row is a fault of the project's own checks
-that the derivative's first runs found.
+that the derivative's first runs found, and the last three were found in
+its sign-off runs and checks.
 
 +--------+--------------------------------------+----------+------------------------------------------+------------------------+
 | ID     | Failing case                         | Severity | Fix, or reason for none                  | Covered by             |
@@ -464,4 +465,28 @@ that the derivative's first runs found.
 |        | assertions could never hold and the  |          |                                          |                        |
 |        | ingress assertion would fail every   |          |                                          |                        |
 |        | poll.                                |          |                                          |                        |
++--------+--------------------------------------+----------+------------------------------------------+------------------------+
+| D64-5  | Found in the derivative's sign-off   | medium   | A leaf whose registers span more than    | sign-off clocks and    |
+|        | run. With every clock gate leaf a    |          | 150 um (half perimeter) keeps the        | power checks (runs     |
+|        | clkbuf_8, chosen for the power goal, |          | clkbuf_16 of the 50-channel die: 132 ps  | place_07 and           |
+|        | the clock pins of the 16 widest      |          | at tt, and the workload's power 124.3 mW | signoff_11)            |
+|        | leaves reached 178 ps at tt, against |          | and 133.6 mW against 125 and 135.        |                        |
+|        | 150 ps (252 pins over).              |          |                                          |                        |
++--------+--------------------------------------+----------+------------------------------------------+------------------------+
+| D64-6  | Found in the derivative's sign-off   | medium   | A fourth repair round on the third's     | sign-off electrical    |
+|        | run. A repair buffer that a late     |          | extraction, with a slew margin of 20 %   | check (runs place_07   |
+|        | round places in the crowded logic    |          | on this die.                             | and signoff_11)        |
+|        | north of u_tag can get an input net  |          |                                          |                        |
+|        | that detailed routing takes round    |          |                                          |                        |
+|        | that logic: 1.32 ns of slew at ss    |          |                                          |                        |
+|        | after three rounds, against 0.75 ns. |          |                                          |                        |
++--------+--------------------------------------+----------+------------------------------------------+------------------------+
+| D64-7  | Found in the derivative's checks.    | low      | The job compares register by register    | make DIE=64            |
+|        | The equivalence job of the final     |          | and takes the copies of a gate to power  | equiv-final and its    |
+|        | netlist, with free registers, paired |          | up alike; it proves the final netlist at | bad case, make DIE=64  |
+|        | none of the clock tree's 235 clock   |          | 64 channels. At 50 channels the          | equiv-final-case       |
+|        | gate copies and ended undecided.     |          | equivalence tool cannot pair registers   |                        |
+|        |                                      |          | with the x setting that the job needs,   |                        |
+|        |                                      |          | and the sign-off's equiv and rtl checks  |                        |
+|        |                                      |          | stand.                                   |                        |
 +--------+--------------------------------------+----------+------------------------------------------+------------------------+

@@ -1359,7 +1359,8 @@ Sign-off configurations     ``ajman_agg_64`` (78.125 MHz), ``ajman_agg_64_100``
                             (100 MHz)
 Layout settings             shared stage settings and the die's own outline,
                             ingress fence, tap split, pad and gate leaf cells,
-                            routing adjustment, repair rounds and feed points
+                            routing adjustment, repair rounds and slew
+                            margin, and feed points
 ==========================  ======================================================
 
 Size
@@ -1422,10 +1423,14 @@ its own. The east taps take equal shares of the east sinks, column by column
 and then row by row, because on an even grid over the east region the crowded
 north gave single taps up to 400 sinks and the tree reached 3.53 ns at ss. The
 tree needs about 390 delay pads, against 121 on the 50-channel die, so the pads
-are ``clkbuf_2`` and the clock gates' leaves ``clkbuf_8``, which took the
-workload's power from 126.5 mW to 124.2 mW at 78.125 MHz (run place_07). The
+are ``clkbuf_2``, and the clock gates' leaves are ``clkbuf_8`` where a leaf's
+registers span at most 150 um (half perimeter, leaf included) and
+``clkbuf_16`` where they span more (100 of the 275 leaves). Smaller cells took
+the workload's power from 126.5 mW to 124.2 mW at 78.125 MHz, and with all
+leaves ``clkbuf_8`` the widest leaves' clock pins reached 178 ps at tt,
+against 150 ps; the wide leaves brought that to 132 ps (run place_07). The
 project's clock check on the derivative's routed layout gave the figures
-below, with the SPI-4.2 output registers 0.034 ns ahead of the mean arrival of
+below, with the SPI-4.2 output registers 0.037 ns ahead of the mean arrival of
 ``core_clk`` at ss.
 
 .. table:: core_clk tree of the 64-channel die
@@ -1433,10 +1438,21 @@ below, with the SPI-4.2 output registers 0.034 ns ahead of the mean arrival of
    ==============  ==============  =========  ===================
    Corner          Insertion (ns)  Skew (ns)  Port registers (ns)
    ==============  ==============  =========  ===================
-   ss_100C_1v60    3.404           0.625      0.034
-   tt_025C_1v80    1.904           0.376      0.013
-   ff_n40C_1v95    1.289           0.276      0.021
+   ss_100C_1v60    3.432           0.657      0.046
+   tt_025C_1v80    1.922           0.390      0.005
+   ff_n40C_1v95    1.304           0.290      0.017
    ==============  ==============  =========  ===================
+
+Repair after routing
+--------------------
+
+The derivative takes four rounds of repair on the extraction after detailed
+routing, against two on the 50-channel die, with a slew margin of 20 %
+against 10 %. Buffers that a round places in the crowded logic north of
+``u_tag`` can get input nets that detailed routing takes round that logic,
+longer than the repair foresaw: one such net of the third round was routed
+over about a millimetre for 73 um between its pins, at 1.32 ns of slew at ss,
+and the fourth round mended it (run place_07).
 
 Scan chains
 -----------

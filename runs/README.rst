@@ -82,6 +82,10 @@ place_07 64 ch routed   routed    n/a           n/a           n/a    n/a      0 
 place_07 density 0.45   global    n/a           n/a           n/a    n/a      1,872 n/a     n/a       n/a
 place_07 fence 1200 um  routed    n/a           n/a           n/a    n/a      0     0       n/a       n/a
 place_07 adjust 0.15    routed    +0.538        n/a           0.000  +0.106   0     0       0.636     46.11%
+place_07 wide leaves    routed    +0.460        n/a           0.000  +0.091   n/a   n/a     n/a       n/a
+place_07 4 rounds       routed    +0.490        n/a           0.000  +0.091   n/a   n/a     n/a       n/a
+signoff_11 64 ch 78 MHz routed    +2.611        n/a           0.000  +0.091   0     0       0.652     46.34%
+signoff_11 64 ch 100    routed    +0.490        n/a           0.000  +0.091   0     0       0.652     46.34%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -91,7 +95,10 @@ command, try1 and g2 the layout's own figures. The route_04 row gives the figure
 partial sign-off run (setup at ss and hold over every corner) in place of
 the layout's own. Runs that were stopped or judged at global routing give
 the overflow before the router's last passes. The signoff_09 rel rows come from the release
-run of commit 0d59f6e, on the same netlists and layouts as the whole run.
+run of commit 0d59f6e, on the same netlists and layouts as the whole run. The place_07 wide
+leaves and 4 rounds rows give the sign-off's slack at the 10 ns period from partial runs
+(``--only slack,clocks,electrical`` and ``--only slack,electrical``), and the signoff_11 rows
+the record run's figures.
 
 2. Records
 ----------
@@ -137,6 +144,7 @@ verif_05_bench_64.rst              Testbench at 64 channels, D64-1 resets with c
 verif_06_checks_64.rst             Own checks and proofs at 64 channels
 verif_07_mutants_64.rst            Coverage and mutant survivors at 64 channels
 signoff_10_derivative.rst          Whole sign-off runs of the 64-channel die at both grades
+signoff_11_release13.rst           Release 1.3 record run: both 64-channel runs PASS
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
@@ -146,5 +154,6 @@ the old outline, signoff_04_layout.png and signoff_04_eco_layout.png
 the base and ECO layouts of the whole run signoff_04, and
 signoff_07_layout.png and signoff_07_eco_layout.png those of the release
 1.1 run, and signoff_09_layout.png and signoff_09_eco_layout.png those of
-the release 1.2 runs, and signoff_10_derivative_layout.png the routed layout
-of the 64-channel die.
+the release 1.2 runs, signoff_10_derivative_layout.png the first whole
+run's layout of the 64-channel die, and signoff_11_derivative_layout.png its
+layout in the record run of release 1.3.

@@ -47,6 +47,40 @@ ajman_agg_100_eco,setup_slack_ns,0.61883
 ajman_agg_100_eco,synth_cells,37574
 ajman_agg_100_eco,timed_endpoints,31262
 ajman_agg_100_eco,wire_length_um,4.46657e+06
+ajman_agg_64,bench_calendar_unchecked_slots,0
+ajman_agg_64,bench_credit_wild_channels,0
+ajman_agg_64,bench_ingress_accept_pct,100
+ajman_agg_64,bench_status_to_burst_cycles,10
+ajman_agg_64,cell_area_um2,652339
+ajman_agg_64,core_area_um2,6.91007e+06
+ajman_agg_64,die_area_um2,7.0218e+06
+ajman_agg_64,excepted_endpoints,896
+ajman_agg_64,exceptions,32
+ajman_agg_64,hold_slack_ns,0.091088
+ajman_agg_64,max_delays_ns,75.66
+ajman_agg_64,period_ns,12.8
+ajman_agg_64,power_mw,124.27
+ajman_agg_64,setup_slack_ns,2.61133
+ajman_agg_64,synth_cells,45247
+ajman_agg_64,timed_endpoints,36218
+ajman_agg_64,wire_length_um,5.82489e+06
+ajman_agg_64_100,bench_calendar_unchecked_slots,0
+ajman_agg_64_100,bench_credit_wild_channels,0
+ajman_agg_64_100,bench_ingress_accept_pct,100
+ajman_agg_64_100,bench_status_to_burst_cycles,10
+ajman_agg_64_100,cell_area_um2,652339
+ajman_agg_64_100,core_area_um2,6.91007e+06
+ajman_agg_64_100,die_area_um2,7.0218e+06
+ajman_agg_64_100,excepted_endpoints,896
+ajman_agg_64_100,exceptions,32
+ajman_agg_64_100,hold_slack_ns,0.091088
+ajman_agg_64_100,max_delays_ns,72.86
+ajman_agg_64_100,period_ns,10
+ajman_agg_64_100,power_mw,133.595
+ajman_agg_64_100,setup_slack_ns,0.489621
+ajman_agg_64_100,synth_cells,45247
+ajman_agg_64_100,timed_endpoints,36218
+ajman_agg_64_100,wire_length_um,5.82489e+06
 ajman_agg_eco,bench_calendar_unchecked_slots,0
 ajman_agg_eco,bench_ingress_accept_pct,100
 ajman_agg_eco,bench_status_to_burst_cycles,10

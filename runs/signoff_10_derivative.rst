@@ -98,3 +98,12 @@ The clock pin slew at tt and the one slew item at ss are open, and the
 layout must be rebuilt and signed again for them. The power goal at
 78.125 MHz is met by a small margin only, and the figure rests on the
 SRAMs' typical view.
+
+6. Afterwards
+-------------
+
+The next layout kept the ``clkbuf_2`` pads and ``clkbuf_8`` gate leaves and
+gave the leaves wider than 150 um ``clkbuf_16`` (not the ``clkbuf_4`` pads of
+the trial above), with a fourth repair round (run place_07, section 4). Its
+record run passed both configurations (run signoff_11), and the two open
+rows were taken out of the list of open items.

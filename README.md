@@ -39,15 +39,20 @@ byte for byte those from which the figures below were read.
 
 For the 50-channel die `signoff/pending` lists no item.
 
-**Release 1.3, the 64-channel derivative die beside release 1.2, is not yet released.** Its
-layout is built from the shared scripts with the die's own settings. The whole sign-off run of
-`ajman_agg_64` on the layout of commit 7bd9bc3 gave SIGNOFF FAIL (27 passed; failed: clocks,
-electrical, record): 252 clock pins at 178 ps of slew at tt against 150 ps, one pin 2 ps over
-the slew limit at ss, and no recorded figures yet. The run of `ajman_agg_64_100` on that layout
-was killed for want of memory, with other runs beside it, after its grid check. Each item is in `signoff/pending` (runs/signoff_10_derivative.rst). No
-run with `--record` of the six configurations, and no release run, has been made yet. The
-50-channel configurations were not run again after the change; their synthesized netlist, DEF,
-final netlist and ECO DEF are byte for byte those of release 1.2.
+**Release 1.3, the 64-channel derivative die beside release 1.2, is recorded and waits for its
+release run.** Its layout is built from the shared scripts with the die's own settings. The
+record run (runs/signoff_11_release13.rst) was `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 5ba0ec4: both dies built, every own check of both dies passed, and the
+64-channel configurations gave SIGNOFF PASS with their figures recorded (`ajman_agg_64` in a
+second run on the same build, after the first was killed for want of memory beside another job).
+The run was stopped before the 50-channel configurations, whose synthesized netlist, DEF, final
+netlist and ECO DEF were byte for byte those of release 1.2, so their recorded figures are
+those of release 1.2's record run signoff_09.
+
+| Configuration | Grade | Die | Record run (commit 5ba0ec4) |
+|---|---|---|---|
+| `ajman_agg_64` | 78.125 MHz | 64 channels | SIGNOFF PASS (28 passed) |
+| `ajman_agg_64_100` | 100 MHz | 64 channels | SIGNOFF PASS (28 passed) |
 
 ## Targets and results
 
@@ -95,12 +100,10 @@ outline, SRAMs, other pins), and adds the following. The SPI-4.2 lines come from
 
 ### 64-channel derivative die
 
-The figures come from the whole sign-off run of `ajman_agg_64` on the layout of commit 7bd9bc3
-and the project's own checks on the same layout (runs/signoff_10_derivative.rst). The 100 MHz
-run of that layout was killed for want of memory before its end; the 100 MHz column gives the figures of the earlier layout's
-whole run and of a trial, as marked.
+The figures come from the record run signoff_11 of commit 5ba0ec4 (the two 64-channel
+configurations) and the project's own checks in the same run (runs/signoff_11_release13.rst).
 
-![routed layout of the 64-channel die](runs/signoff_10_derivative_layout.png)
+![routed layout of the 64-channel die](runs/signoff_11_derivative_layout.png)
 
 | Target | Specification | 64 channels, 78.125 MHz | 64 channels, 100 MHz | 50 channels (release 1.2), 78.125 / 100 MHz |
 |---|---|---|---|---|
@@ -108,18 +111,19 @@ whole run and of a trial, as marked.
 | Status to first burst, worst over all runs | at most 12 core cycles | 10 | 10 | 10 / 10 |
 | Cells at synthesis | at most 90,000 (64 ch), 72,000 (50 ch) | 44,832 logic cells, 8,643 flops, 58 clock gates | same netlist | 37,250, 7,397, 55 |
 | Line and branch coverage | 90 % | 99.82 % and 99.47 % | 99.82 % and 99.47 % | 100 % and 99.74 % |
-| Mutants caught | 85 % and 70 % | 26 of 30 (86.7 %), 18 of 20 (90 %) | the same | 27 of 30, 18 of 20 |
-| Power on the workload, tt | at most 125 mW / 135 mW | 124.24 mW | 135.99 mW on the earlier layout (over), 134.16 mW in a trial | 117.9 / 125.7 mW |
-| Setup, func, ss / hold | >= 0 | +2.949 ns / +0.085 ns | +0.388 ns / +0.095 ns on the earlier layout | +2.647 / +0.722 ns, +0.082 ns |
-| Slew, capacitance, fanout | no pin over | 1 pin 2 ps over at ss (open) | none over on the earlier layout | none over |
-| Clock pin slew at tt | at most 150 ps | 177.92 ps, 252 pins over (open) | passed on the earlier layout | 123 ps |
-| Core clock insertion and skew, ss | at most 3.5 ns, 0.7 ns | 3.404 ns, 0.625 ns | same tree | 3.184 ns, 0.532 ns |
-| SPI-4.2 output registers against the mean `core_clk` arrival, ss | no later | 0.034 ns earlier | same tree | 0.066 ns earlier |
-| Port registers from their clock's mean arrival | within 0.4 ns | 0.124 ns at most (ing_clk, ss) | same tree | 0.135 ns |
-| Static IR drop, DRC, LVS, antennas, routing | as specified | pass | pass on the earlier layout | pass |
-| Utilization, outline | 46 % within 0.5, aspect at most 1.5, die at most 7.1 mm2 | 46.29 %, core 2890 x 2390 um (1.21), die 7.022 mm2 | same layout | 46.34 %, die 6.738 mm2 |
+| Mutants caught | 85 % and 70 % | 26 of 30 (86.7 %), 18 of 20 (90 %) | 27 of 30 (90 %), 18 of 20 (90 %) | 27 of 30, 18 of 20 |
+| Power on the workload, tt | at most 125 mW / 135 mW | 124.27 mW | 133.60 mW | 117.9 / 125.7 mW |
+| Setup, func, ss / hold | >= 0 | +2.611 ns / +0.091 ns | +0.490 ns / +0.091 ns | +2.647 / +0.722 ns, +0.082 ns |
+| Slew, capacitance, fanout | no pin over | none over | none over | none over |
+| Clock pin slew at tt | at most 150 ps | 131.95 ps | 131.95 ps | 123 ps |
+| Core clock insertion and skew, ss | at most 3.5 ns, 0.7 ns | 3.432 ns, 0.657 ns | same tree | 3.184 ns, 0.532 ns |
+| SPI-4.2 output registers against the mean `core_clk` arrival, ss | no later | 0.037 ns earlier | same tree | 0.066 ns earlier |
+| Port registers from their clock's mean arrival | within 0.4 ns | 0.125 ns at most (ing_clk, ss) | same tree | 0.135 ns |
+| Static IR drop, SRAMs at 8 mW | at most 3 % per rail | 0.34 % | 0.36 % | 0.33 % / 0.35 % |
+| DRC, LVS, antennas, routing | none | none | none | none |
+| Utilization, outline | 46 % within 0.5, aspect at most 1.5, die at most 7.1 mm2 | 46.34 %, core 2890 x 2390 um (1.21), die 7.022 mm2 | same layout | 46.34 %, die 6.738 mm2 |
 | Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 805 flops | same layout | at most 676 flops |
-| Equivalence with the RTL at 64 channels | proved | synthesized and placed netlists by the project's jobs, final netlist by sign-off's `equiv` and `rtl` | same netlist | proved |
+| Equivalence with the RTL at 64 channels | proved | synthesized, placed and final netlists by the project's jobs; sign-off `equiv` and `rtl` | same netlist | proved |
 
 ## Status
 
@@ -144,24 +148,24 @@ Done for the 64-channel derivative, after release 1.2: the channel define and th
 design descriptions; its locked limits and sign-off configurations at both grades; synthesis
 and the layout from the shared scripts with the die's own settings (outline 2890 x 2390 um
 derived from the placed and routed areas, a 1200 um ingress fence, 15 % of routing capacity
-held back, taps by equal sink counts, small delay pads and gate leaves, a third repair
-round); hand-off views in `build/die64/handoff/`; the bench at 64 channels at both grades
-with review finding D64-1's resets; the own checks, proofs and equivalence of the synthesized
-and placed netlists at 64 channels; the specification's section on the derivative and the
-review rows D64-1 to D64-4.
+held back, taps by equal sink counts, small delay pads, `clkbuf_8` gate leaves with
+`clkbuf_16` for the widest, four repair rounds with a 20 % slew margin); hand-off views in
+`build/die64/handoff/`; the bench at 64 channels at both grades with review finding D64-1's
+resets; the own checks, proofs and equivalence of the synthesized, placed and final netlists at
+64 channels; the specification's section on the derivative and the review rows D64-1 to D64-7;
+the record run of both 64-channel configurations, SIGNOFF PASS (runs/signoff_11_release13.rst).
 
-Open: the 64-channel die's rows in `signoff/pending` (clock pin slew at tt after the smaller
-gate leaves, one pin 2 ps over the slew limit at ss, and its record), its 100 MHz run on the
-current layout (killed for want of memory), and release 1.3 (a whole run of the six configurations with `--record`,
-committed, and a release run from a clean checkout of that commit). The next layout to sign is
-the trial with `clkbuf_4` pads and `clkbuf_16` gate leaves (runs/place_07, section 4), whose
-power at 78.125 MHz was not measured.
+Open: release 1.3, the run `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
+commit that holds the derivative's record, which was not made (each 64-channel run takes about
+an hour, most of it in the sign-off's design rule check on one core). `signoff/pending` lists
+no item for either die.
 
 Mutant survivors 3, 5, 19, 95 and 99 remain at both
 grades of the 50-channel die, and 5, 19, 21, 22, 95 and 100 at both grades of the 64-channel
 die (runs/verif_07_mutants_64.rst, where 22 and 100 are the 50-channel 3 and 99; the new proof
-`tag_count_bit` covers 21, and the proof of 100 at 64 channels was run only with its channel
-moved to 22). Survivor 3 (one channel's bit of the scheduler's one-hot select of a head tag written
+`tag_count_bit` covers 21, and the proof `tag_pointer_reset` takes the drawn channel of each die,
+22 for survivor 100 at 64 channels; in the record run at 100 MHz number 19 ended `hung`).
+Survivor 3 (one channel's bit of the scheduler's one-hot select of a head tag written
 through) is observable but never reached by the bench's traffic; the k-induction proof
 `tests/formal/onehot_select` and its bad case catch it. Survivors 5, 19, 95 and 99 are proved
 unobservable by the SBY proofs in `tests/formal/` (`make formal`, outside CI). Survivor 9 is
@@ -186,16 +190,18 @@ clock wires at the layer's own spacing, not the trunk rule's 0.6 um; the trunk s
 (`make eco-trunk-spacing`, in `make eco-checks`) fails an ECO whose rerouted nets come closer,
 and on release 1.2 reads 0.705 um at the nearest (runs/eco_04_clock_wires.rst).
 
-Weaknesses of the derivative: the equivalence tool leaves its final netlist undecided, since it
-pairs none of the clock tree's 235 gate copies (three job settings tried), so `make
-equiv-final` is left out of `make signoff` and the final netlist rests on the sign-off's
-`equiv` and `rtl` checks; the power goal at 78.125 MHz is met by about 0.8 mW and the clock
-insertion by about 0.1 ns; the routed utilization of 46.29 % leaves 0.21 points of the window;
-at 64 channels `test=credit` leaves channel 63, which every frame sets again, out of its check
-of held credit, and at 50 channels the reset runs never find the walk's last channel (49)
-open, so a walk that stops one channel early passes the 50-channel bench
-(runs/verif_05_bench_64.rst); the proof `tag_limit` takes
-about 21 minutes at 64 channels (runs/verif_06_checks_64.rst).
+Weaknesses of the derivative: at 50 channels the final netlist's equivalence job cannot run
+(the equivalence tool pairs registers only without the x setting that 50 channels need), so the
+50-channel final netlist rests on the sign-off's `equiv` and `rtl` checks, as in release 1.2;
+the power goal at 78.125 MHz is met by 0.7 mW and the clock insertion by about 0.07 ns; the
+routed utilization of 46.34 % leaves 0.16 points of the window; the fourth repair round mends
+a net that the third routed round the crowded logic north of `u_tag`, and a later change there
+may need another; at 64 channels `test=credit` leaves channel 63, which every frame sets again,
+out of its check of held credit, and at 50 channels the reset runs never find the walk's last
+channel (49) open, so a walk that stops one channel early passes the 50-channel bench
+(runs/verif_05_bench_64.rst); the branch of `stat_rx` for a bad frame while hunting
+(rtl/stat_rx.sv:181) is not covered at 64 channels; the proof `tag_limit` takes about 21
+minutes at 64 channels (runs/verif_06_checks_64.rst).
 
 ## RTL freeze
 
@@ -245,6 +251,15 @@ channels opens channel 63 before each ingress reset and selects it first after i
 D64-1, runs/verif_05_bench_64.rst). The own checks and proofs take the die's channel count
 (runs/verif_06_checks_64.rst). The layout scripts are shared, and the two dies differ in their
 settings only (`flow/die_50.tcl`, `flow/die_64.tcl`, runs/place_07_derivative_outline.rst).
+The derivative's first whole run failed the clock pin slew at tt (178 ps behind `clkbuf_8` gate
+leaves, review D64-5) and one slew pin at ss (a repair net routed round the crowded logic north
+of `u_tag`, D64-6), so its gate leaves wider than 150 um keep `clkbuf_16` and it takes a fourth
+repair round with a 20 % slew margin; the choice of leaf cell by spread is a shared script
+change that leaves the 50-channel die's layout as it was, since its leaves are all `clkbuf_16`.
+The final netlist's equivalence job now pairs registers and takes the tree's clock gate copies
+(D64-7), which proves the derivative's final netlist. The proof `tag_pointer_reset` takes the
+channel of each die's drawn mutant. `make signoff` builds the two dies side by side and runs
+their own checks side by side, then the 64-channel sign-off runs first.
 
 ## Releases
 
@@ -263,10 +278,13 @@ The table gives each release and its figures. Each stays buildable from its comm
 | ECO output setup at 6.7 ns | +3.518 ns | +3.516 ns | +3.189 ns | +0.389 ns |
 | Run record | runs/signoff_05_release.rst | runs/signoff_07_release.rst | runs/signoff_09_release.rst | runs/signoff_09_release.rst |
 
-Releases 1.0 and 1.1 are rebuilt by `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout, in about 75 and 92 minutes on 8 threads. From release 1.2 on the same target runs
-the four configurations, two at a time (104 minutes for the whole run signoff_09, 97 for the
-release run of release 1.2). The hand-off views
+Release 1.3, the 64-channel derivative beside release 1.2, has its record (run signoff_11) and
+no release run yet. Releases 1.0 and 1.1 are rebuilt by `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout, in about 75 and 92 minutes on 8 threads. Release 1.2's commit runs the
+four configurations, two at a time (104 minutes for the whole run signoff_09, 97 for the
+release run of release 1.2). From commit 5ba0ec4 on the same target builds both dies and runs
+the six configurations, two at a time: in the record run the build and own checks took about
+17 minutes and each 64-channel run about an hour. The hand-off views
 land in `build/handoff/` (base) and `build/eco/handoff/` (ECO): GDS, LEF, Liberty per corner,
 netlist, SPEF per corner, SDC per mode at 100 MHz and the func SDC of the 78.125 MHz grade.
 The sign-off reports land in `build/signoff/NAME/` for each configuration. The integration
@@ -321,6 +339,7 @@ Other targets:
 | `make eco eco-gds eco-views` | the ECO revision from the routed base, into `build/eco/` and `build/eco/handoff/` |
 | `make eco-checks` | clock-tree, disturbance and trunk spacing checks of the ECO, and the base's own checks on it |
 | `make DIE=64 TARGET` | any target above for the 64-channel die, into `build/die64/` |
+| `make DIE=64 equiv-final equiv-final-case` | equivalence of the derivative's final netlist, register by register, and its failing case |
 | `make signoff` | both dies and the ECO revision from a clean checkout, every own check, the sign-off command on the six configurations |
 | `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars |
 
