@@ -433,7 +433,8 @@ clock-check: $(PNR_DIR)/reports/6_final_clocks.rpt
 # by side, each on SIGNOFF_CORES cores with its output in a log of its own.
 # The dies build side by side, and so do their own checks. The 64-channel
 # runs come first, since they take longest. One run takes up to about
-# 16 GB, so four at once ran out of the machine's 47 GB.
+# 16 GB, so four at once ran out of the machine's 47 GB, and so did three
+# (two 64-channel runs and a 50-channel one on four cores each).
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS    ?=
 SIGNOFF_CORES    ?= 6

@@ -1,5 +1,6 @@
 name,figure,value
 ajman_agg,bench_calendar_unchecked_slots,0
+ajman_agg,bench_credit_wild_channels,0
 ajman_agg,bench_ingress_accept_pct,100
 ajman_agg,bench_status_to_burst_cycles,10
 ajman_agg,cell_area_um2,525956
@@ -16,6 +17,7 @@ ajman_agg,synth_cells,37574
 ajman_agg,timed_endpoints,31262
 ajman_agg,wire_length_um,4.45157e+06
 ajman_agg_100,bench_calendar_unchecked_slots,0
+ajman_agg_100,bench_credit_wild_channels,0
 ajman_agg_100,bench_ingress_accept_pct,100
 ajman_agg_100,bench_status_to_burst_cycles,10
 ajman_agg_100,cell_area_um2,525956
@@ -32,6 +34,7 @@ ajman_agg_100,synth_cells,37574
 ajman_agg_100,timed_endpoints,31262
 ajman_agg_100,wire_length_um,4.45157e+06
 ajman_agg_100_eco,bench_calendar_unchecked_slots,0
+ajman_agg_100_eco,bench_credit_wild_channels,0
 ajman_agg_100_eco,bench_ingress_accept_pct,100
 ajman_agg_100_eco,bench_status_to_burst_cycles,10
 ajman_agg_100_eco,cell_area_um2,526026
@@ -82,6 +85,7 @@ ajman_agg_64_100,synth_cells,45247
 ajman_agg_64_100,timed_endpoints,36218
 ajman_agg_64_100,wire_length_um,5.82489e+06
 ajman_agg_eco,bench_calendar_unchecked_slots,0
+ajman_agg_eco,bench_credit_wild_channels,0
 ajman_agg_eco,bench_ingress_accept_pct,100
 ajman_agg_eco,bench_status_to_burst_cycles,10
 ajman_agg_eco,cell_area_um2,526026

@@ -101,10 +101,39 @@ ran at once. The equivalence job that was run beside the first pair, on the
 verdict after 25 minutes and took the machine to 48 GB; it is not part of any
 make target (tools/README.rst, section 5).
 
-5. Open
--------
+5. Release run
+--------------
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of the commit that holds this record, was not made: each 64-channel
-run takes about an hour, most of it in the sign-off's design rule check on
-one core, and the six configurations two at a time take about three hours.
+The release run was started from a clean clone of commit 2bbad09, which
+holds this record, beside the locked limits so that each lock check compared
+them, as ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_PARALLEL=3
+SIGNOFF_CORES=4``: three configurations at a time, to end within the time
+left. Both dies built again, and every own check of both dies passed, the
+final netlist's equivalence job at 64 channels and its bad case among them.
+With ``ajman_agg_64``, ``ajman_agg_64_100`` and ``ajman_agg`` side by side the
+machine ran out of memory at about 48 GB, and the kernel killed the sign-off
+process of ``ajman_agg_64`` after 37 minutes (exit 137). The make was then
+stopped, with ``ajman_agg_100`` just started and the ECO configurations not
+started, and the two runs in progress went on alone. Their verdicts, under
+the release bars with the lock and record checks::
+
+    SIGNOFF PASS ajman_agg_64_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL ajman_agg (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The 50-channel run failed only its record check: the figure
+``bench_credit_wild_channels``, which the bench prints since it was made
+ready for 64 channels, was not in the record of release 1.2. The 50-channel
+rows kept from release 1.2 (section 1) were thus not enough. Each of the
+four 50-channel configurations was then run with ``--only bench --record``
+in the release clone, on the same build (each ``PASS bench 17 of 17``, about
+five minutes), which renews the bench figures of each: the record gained
+``bench_credit_wild_channels`` = 0 for the four, and no other row changed.
+
+``ajman_agg_64_100`` passed every check under the release bars, its record
+check among them, with the figures of the record run (133.60 mW, setup
++0.490 ns, hold +0.091 ns). ``ajman_agg`` gave the figures of release 1.2
+(117.91 mW, setup +2.647 ns).
+
+So no release run of the six configurations has passed, and release 1.3 is
+not made. Three at a time does not fit the machine; the make's default of
+two at a time does, and takes about three hours for the six.

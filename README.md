@@ -46,13 +46,17 @@ checkout of commit 5ba0ec4: both dies built, every own check of both dies passed
 64-channel configurations gave SIGNOFF PASS with their figures recorded (`ajman_agg_64` in a
 second run on the same build, after the first was killed for want of memory beside another job).
 The run was stopped before the 50-channel configurations, whose synthesized netlist, DEF, final
-netlist and ECO DEF were byte for byte those of release 1.2, so their recorded figures are
-those of release 1.2's record run signoff_09.
+netlist and ECO DEF were byte for byte those of release 1.2; their rows stay those of release
+1.2's record run, with the bench figure `bench_credit_wild_channels` added by a bench run with
+`--record` of each. A release run of commit 2bbad09 with three configurations at a time ran out
+of memory (`ajman_agg_64` killed); of its runs, `ajman_agg_64_100` gave SIGNOFF PASS under the
+release bars (30 passed) and `ajman_agg` failed only its record check, on that missing figure,
+which is now recorded. No release run of the six has passed yet.
 
-| Configuration | Grade | Die | Record run (commit 5ba0ec4) |
-|---|---|---|---|
-| `ajman_agg_64` | 78.125 MHz | 64 channels | SIGNOFF PASS (28 passed) |
-| `ajman_agg_64_100` | 100 MHz | 64 channels | SIGNOFF PASS (28 passed) |
+| Configuration | Grade | Die | Record run (commit 5ba0ec4) | Release bars, commit 2bbad09 |
+|---|---|---|---|---|
+| `ajman_agg_64` | 78.125 MHz | 64 channels | SIGNOFF PASS (28 passed) | killed for want of memory |
+| `ajman_agg_64_100` | 100 MHz | 64 channels | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
 
 ## Targets and results
 
@@ -155,10 +159,11 @@ resets; the own checks, proofs and equivalence of the synthesized, placed and fi
 64 channels; the specification's section on the derivative and the review rows D64-1 to D64-7;
 the record run of both 64-channel configurations, SIGNOFF PASS (runs/signoff_11_release13.rst).
 
-Open: release 1.3, the run `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-commit that holds the derivative's record, which was not made (each 64-channel run takes about
-an hour, most of it in the sign-off's design rule check on one core). `signoff/pending` lists
-no item for either die.
+Open: release 1.3, one run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
+commit that holds the record, at the default of two configurations at a time (about three
+hours; each 64-channel run takes about an hour, most of it in the sign-off's design rule check
+on one core). The attempt at three at a time ran out of memory. `signoff/pending` lists no item
+for either die.
 
 Mutant survivors 3, 5, 19, 95 and 99 remain at both
 grades of the 50-channel die, and 5, 19, 21, 22, 95 and 100 at both grades of the 64-channel
