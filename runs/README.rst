@@ -86,6 +86,7 @@ place_07 wide leaves    routed    +0.460        n/a           0.000  +0.091   n/
 place_07 4 rounds       routed    +0.490        n/a           0.000  +0.091   n/a   n/a     n/a       n/a
 signoff_11 64 ch 78 MHz routed    +2.611        n/a           0.000  +0.091   0     0       0.652     46.34%
 signoff_11 64 ch 100    routed    +0.490        n/a           0.000  +0.091   0     0       0.652     46.34%
+signoff_11 rel 64 100   routed    +0.490        n/a           0.000  +0.091   0     0       0.652     46.34%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -98,7 +99,8 @@ the overflow before the router's last passes. The signoff_09 rel rows come from 
 run of commit 0d59f6e, on the same netlists and layouts as the whole run. The place_07 wide
 leaves and 4 rounds rows give the sign-off's slack at the 10 ns period from partial runs
 (``--only slack,clocks,electrical`` and ``--only slack,electrical``), and the signoff_11 rows
-the record run's figures.
+the record run's figures, and signoff_11 rel 64 100 the release-bar run of ``ajman_agg_64_100``
+of commit 2bbad09.
 
 2. Records
 ----------
@@ -144,7 +146,7 @@ verif_05_bench_64.rst              Testbench at 64 channels, D64-1 resets with c
 verif_06_checks_64.rst             Own checks and proofs at 64 channels
 verif_07_mutants_64.rst            Coverage and mutant survivors at 64 channels
 signoff_10_derivative.rst          Whole sign-off runs of the 64-channel die at both grades
-signoff_11_release13.rst           Release 1.3 record run: both 64-channel runs PASS
+signoff_11_release13.rst           Release 1.3 record: both 64-channel runs PASS
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
