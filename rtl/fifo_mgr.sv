@@ -353,16 +353,25 @@ module fifo_mgr #(
   // Room flags
   // ------------------------------------------------------------------
 
-  logic room_off;
+  // A watermark of 1 to 3 words counts as 4, so a packet that opens inside
+  // a segment can always add the words that complete its block.
+  logic                room_off;
+  logic [CHANNELS-1:0] room_fill;
 
   assign room_off = ing_rst_seen | walk_active;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      room_fill[c] = (fill[c] < {1'b0, wm[c]}) | ((wm[c] != 6'd0) & (fill[c] < 7'd4));
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (!rst_n || room_off) begin
         room_all[c] <= 1'b0;
       end else begin
-        room_all[c] <= (fill[c] < {1'b0, wm[c]}) & ~(tag_pending[c] ? tags_14[c] : tags_15[c]);
+        room_all[c] <= room_fill[c] & ~(tag_pending[c] ? tags_14[c] : tags_15[c]);
       end
     end
   end

@@ -184,15 +184,19 @@ module poll_arb #(
   // Segment tracking and hold release
   // ------------------------------------------------------------------
 
+  // The word in the input register was on the pins one cycle before the
+  // selection in the output register, so that selection does not own it.
   vector_t release_onehot;
+  logic    word_owned;
 
-  assign segment_end    = word_valid & (queue_count != '0) & (word_eop | (word_count == 4'(SEGMENT_WORDS - 1)));
+  assign word_owned     = (queue_count != count_t'(ing_sel));
+  assign segment_end    = word_valid & word_owned & (word_eop | (word_count == 4'(SEGMENT_WORDS - 1)));
   assign release_onehot = release_valid[HOLD_CYCLES-1] ? decode(release_ch[HOLD_CYCLES-1]) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_count <= 4'd0;
-    end else if (word_valid && queue_count != '0) begin
+    end else if (word_valid && word_owned) begin
       word_count <= segment_end ? 4'd0 : word_count + 4'd1;
     end
   end
@@ -242,7 +246,7 @@ module poll_arb #(
   end
 
   assign word_ch    = queue_ch[0];
-  assign word_nosel = (queue_count == '0);
+  assign word_nosel = ~word_owned;
 
   // ------------------------------------------------------------------
   // PAV, hold and round-robin pointers
