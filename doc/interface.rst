@@ -14,10 +14,11 @@ Ports
 Port list
 ---------
 
-The top module ``ajman_agg`` has the parameters ``CHANNELS`` (64, legal 48 to
-64) and ``SCAN_CHAINS`` (12), and the ports below. Every input except the
-clocks, the resets, ``test_mode`` and ``scan_en`` is registered in its clock
-domain before use, and every output comes straight from a flop.
+The top module ``ajman_agg`` has the parameters ``CHANNELS`` (50, legal 48 to
+64, and 64 on the derivative die) and ``SCAN_CHAINS`` (12), and the ports
+below. Every input except the clocks, the resets, ``test_mode`` and
+``scan_en`` is registered in its clock domain before use, and every output
+comes straight from a flop.
 
 ==============  ===  ===============  ============  ==============================================
 Port            Dir  Width            Clock         Meaning
@@ -188,7 +189,7 @@ Rule  Condition                               Action                            
 4     fill of 63 or more before the word, or  word not stored and drop flag set. If a packet    ``CNT_OVERFLOW``
       an EOP word with 15 tags in use         is open, a filler word with an abort tag is
                                               written and the packet is closed. An SOP word
-                                              that overflows is dropped without a filler.
+                                              that overflows opens no packet.
 5     otherwise                               word stored                                       see below
 ====  ======================================  ================================================  ================
 
@@ -317,9 +318,10 @@ abort       2                             4                             ``01``
 Words m to 3 of that cycle are idle control words, and word m carries the EOPS.
 When m is 4, the EOPS goes into word 0 of the next cycle, which is always a
 control word. The content of a byte after the last valid byte of a packet is
-not defined. An aborted packet is sent with the words stored for it, followed
-by a filler word of zeros where the abort came from an overflow or an ingress
-reset.
+not defined. In an aborted packet, the bytes after the last byte that
+``ing_mod`` marks valid are not defined. An aborted packet is sent with the
+words stored for it, followed by a filler word of zeros where the abort came
+from an overflow or an ingress reset.
 
 DIP-4
 -----
@@ -586,7 +588,9 @@ Address             Name               Bits   Reset         Access  Use
 ``0x210``           ``CNT_PARITY``     7:0    0             RC      ingress words with a parity error that reach
                                                                     the core, discarded words included
 ``0x211``           ``CNT_ERRPKT``     7:0    0             RC      packets sent with EOP abort for ``ing_err``,
-                                                                    parity or SOP inside a packet
+                                                                    parity or SOP inside a packet, counted at
+                                                                    their stored EOP word, so a packet that an
+                                                                    overflow filler closes is not counted
 ``0x212``           ``CNT_OVERFLOW``   7:0    0             RC      words under rule 4 of section 2.5 (overflow)
 ``0x213``           ``CNT_PROTO``      7:0    0             RC      words under rules 1 and 3 of section 2.5
 ``0x214``           ``CNT_DIP2``       7:0    0             RC      bad status frames in SYNC, the one that loses
@@ -643,7 +647,12 @@ Ring write to ``WM[c]`` against traffic of c       order free, the new value app
 Ring write to ``MB1[c]`` or ``MB2[c]`` against a   order free, a commit uses the value in its cycle, and credit
 commit or a burst                                  already set keeps its value
 Ring write to ``CAL``, ``CAL_LEN`` or ``CAL_M``    order free, the new value applies from the slot in the cycle of
-against status slots                               the access, so the frame in progress can be counted as bad
+against status slots                               the access. A ``CAL`` entry costs nothing. A ``CAL_LEN`` or
+                                                   ``CAL_M`` write that changes the frame length makes every
+                                                   following frame bad in SYNC, because the receiver keeps its
+                                                   frame position, until the fourth ends SYNC (``CNT_DIP2`` + 4,
+                                                   ``CNT_SYNCLOSS`` + 1, every credit cleared). The receiver
+                                                   then locks on the new frames in HUNT
 Ring write to ``DATA_MAX_T`` or ``ALPHA``          order free, the training in progress keeps its ALPHA
 against training
 Counter event against a clearing write             the write wins, and the counter is 0

@@ -263,7 +263,8 @@ Bits       Value   Meaning
                    3) is written into its bits 7:0 in place of the unused last
                    byte
 ``[7:6]``  ``10``  EOP abort (errored packet, parity error, overflow or reset
-                   abort)
+                   abort). A partial last word carries its byte count as with
+                   ``01``.
 ``[7:6]``  ``11``  never written
 ``[5:0]``  index   word index of the packet's last word
 =========  ======  ===========================================================
