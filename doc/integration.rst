@@ -230,16 +230,22 @@ after the pin changes. The rules that the top must keep are the following.
   the resets are asserted together, in any order and with any overlap.
 * No port accepts a transfer while the logic behind it is in reset.
 
-==============  ======================  ==========  =====================================
+==============  ======================  ==========  ==============================================
 Pin             Domain                  Minimum     Outputs during the reset
-==============  ======================  ==========  =====================================
-``core_rst_n``  ``core_clk``            1.0 us      four idle SPI-4.2 control words,
-                                                    ``ing_enb_n`` = 1, ``ing_sel`` = 0,
-                                                    ``ing_addr`` = 0
-``ing_rst_n``   ``ing_clk``             1.5 us      ``ing_enb_n`` = 1, ``ing_sel`` = 0,
-                                                    ``ing_addr`` = 0
-``ring_rst_n``  ``ring_clk``            0.5 us      ``ring_dout`` = 0, ``ring_fout`` = 0
-==============  ======================  ==========  =====================================
+==============  ======================  ==========  ==============================================
+``core_rst_n``  ``core_clk``            1.0 us      four idle SPI-4.2 control words on ``spi_tdat``
+                                                    and ``spi_tctl`` from the 4th or 5th
+                                                    ``core_clk`` edge after the pin falls, and
+                                                    ``ing_enb_n`` = 1, ``ing_sel`` = 0 and
+                                                    ``ing_addr`` = 0 from the 3rd or 4th
+                                                    ``ing_clk`` edge after the reset takes effect
+``ing_rst_n``   ``ing_clk``             1.5 us      ``ing_enb_n`` = 1, ``ing_sel`` = 0 and
+                                                    ``ing_addr`` = 0 from the 3rd or 4th
+                                                    ``ing_clk`` edge after the pin falls
+``ring_rst_n``  ``ring_clk``            0.5 us      ``ring_dout`` = 0 and ``ring_fout`` = 0 from
+                                                    the 3rd or 4th ``ring_clk`` edge after the pin
+                                                    falls
+==============  ======================  ==========  ==============================================
 
 What each reset clears and what the ports do after it are given in the
 Ajman-AGG Specification, sections 2.3 to 2.6, and the Ajman-AGG Interface

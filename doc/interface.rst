@@ -559,9 +559,12 @@ way the read buffer is stable from the acknowledge until the next request.
 Reads are posted. A read returns in byte 3 the data of the previous read
 executed by this node, so a read of X followed by any read returns the value of
 X, whatever writes come between. The read-data register is 0 after a ring
-reset. A command is accepted when byte 0 of its frame reaches the node at least
-16 ring cycles after byte 0 of the previous command executed by this node. A
-command that comes sooner may be rejected.
+reset. A command is accepted when byte 0 of its frame reaches the node's input
+register at least 16 ring cycles after byte 0 of the previous command executed
+by this node, and neither during a core reset nor within 9 ring cycles after
+``core_rst_n`` rises (cycles counted as in section 8). A command that comes
+sooner may be rejected. The Ajman-AGG Specification, section 2.4, derives the
+9 cycles from the handshake.
 
 Registers
 =========
@@ -676,24 +679,28 @@ Resets at the ports
 
 The ingress and SPI-4.2 ports accept no transfer while the logic behind them
 is in reset, and the ring node holds a command for the core until a core reset
-ends. The table gives each port's behaviour during a reset and when it ends. The minimum
-lengths and the effect on stored traffic are given in the Ajman-AGG
-Specification, section 2.
+ends. The table gives each port's behaviour during a reset and when it ends.
+Cycle k after a reset pin changes is the cycle of the port's clock that begins
+at its kth rising edge after the change. The minimum lengths and the effect on
+stored traffic are given in the Ajman-AGG Specification, section 2.
 
 ==============================  ==============================================  ==============================================
 Port and reset                  During the reset                                After the reset
 ==============================  ==============================================  ==============================================
 Ingress, ``ing_rst_n``          ``ing_enb_n`` = 1, ``ing_sel`` = 0 and          polls start again with every PAV and hold
-                                ``ing_addr`` = 0, words are discarded, and the  clear, and words need a new selection
-                                mapper drops its selections
+                                ``ing_addr`` = 0, words are discarded, and the  clear and the poll and select pointers at
+                                mapper drops its selections                     channel 0, and words need a new selection
 Ingress, ``core_rst_n``         ``ing_enb_n`` = 1, ``ing_sel`` = 0 and          outstanding selections are served, and words
                                 ``ing_addr`` = 0, selections are kept, and      of packets that started before are dropped
                                 holds are released on time                      until SOP
 SPI-4.2 data, ``core_rst_n``    four idle control words                         training, and no burst, until the receiver is
                                                                                 in SYNC
 SPI-4.2 status, ``core_rst_n``  slots are ignored                               the receiver starts in HUNT
-Ring, ``ring_rst_n``            ``ring_dout`` = 0 and ``ring_fout`` = 0, and    bytes are forwarded from the fourth ring cycle
-                                bytes are lost                                  after ``ring_rst_n`` rises
+Ring, ``ring_rst_n``            ``ring_dout`` = 0 and ``ring_fout`` = 0, and    a byte on ``ring_din`` from the third ring
+                                bytes are lost                                  cycle after ``ring_rst_n`` rises is forwarded,
+                                                                                on ``ring_dout`` two cycles later. A byte in
+                                                                                the second cycle may be lost, and earlier
+                                                                                bytes are lost
 Ring, ``core_rst_n``            bytes are forwarded, a command to the node      the waiting access is performed again, on the
                                 waits for the core, and later commands are      reset values, unless the node has taken its
                                 rejected                                        acknowledge (see Register access)

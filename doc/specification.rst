@@ -167,9 +167,10 @@ Core reset alone
 A core reset returns every core unit to its reset state. All data stored in
 the channel FIFOs is lost, the credit table is cleared, the status receiver
 returns to HUNT, the register file returns to its reset values, and the framer
-output goes to four idle control words in the cycle that the reset takes
-effect. A burst on the wire at that moment ends without EOP, and the framer
-then sends training until the status receiver is in SYNC again.
+output register loads four idle control words at the first ``core_clk`` edge
+after the reset takes effect. A burst on the wire at that moment ends without
+EOP, and the framer then sends training until the status receiver is in SYNC
+again.
 
 While the ingress domain sees the core reset, the polling arbiter makes no
 selection, issues no poll that takes effect and holds ``ing_enb_n`` high. The
@@ -180,6 +181,20 @@ ingress FIFO flushes continuously by setting its read pointer to the
 synchronized write pointer. When the core reset ends, words that arrive in the
 middle of a packet are dropped until the next SOP of their channel, because no
 packet is open after the reset.
+
+The ring node rejects commands while it sees the core reset, and after the
+reset until an access that waited for it has completed its handshake. The core
+units leave reset 3 to 4 core cycles after ``core_rst_n`` rises, perform the
+access in the next cycle and raise the acknowledge in the one after, at most
+6 core cycles (76.8 ns) after the rise and so before the third rising edge of
+``ring_clk``.
+The node sees the acknowledge 2 to 3 ring cycles later and lowers the request
+at the next edge, by the sixth. The core lowers the acknowledge 2 to 4 core
+cycles (at most 51.2 ns) after that, before the eighth edge, and the node sees
+it low 2 to 3 ring cycles later, by the tenth. The node therefore accepts
+commands again from the tenth ring cycle after ``core_rst_n`` rises, and its
+own view of the core reset ends by the fourth. At 100 MHz the chain ends by the
+ninth edge.
 
 Ingress reset alone
 -------------------
@@ -211,8 +226,11 @@ acknowledge synchronizer and the forwarding registers, and drives
 ``ring_dout`` = 0 and ``ring_fout`` = 0. The ring's holding register for the
 address, data and direction has no reset. A register write in flight therefore
 either completes with its own address and data or does not happen, and no
-register changes otherwise. The node forwards bytes from the fourth ring cycle
-after ``ring_rst_n`` rises, and bytes that arrive earlier are lost.
+register changes otherwise. The synchronizer releases the node at the second
+or third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and its input
+register loads at the next edge. A byte on ``ring_din`` from the third ring
+cycle after the rise is therefore forwarded, on ``ring_dout`` two cycles later,
+a byte in the second cycle may be lost, and earlier bytes are lost.
 
 Data flow and FIFO organization
 ===============================
