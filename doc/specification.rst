@@ -487,7 +487,9 @@ the input register (``slots_to_dip2``), from the length of the previous frame.
 It reads 511 in HUNT while no good frame is counted, and saturates at 511.
 A training sequence starts only when the sequencer is free (no burst active, or
 a burst ending at this block boundary) and ``slots_to_dip2 >= T_train``, in
-SYNC and out of it, so a training never covers a DIP-2 slot.
+SYNC and out of it. A training can end in the cycle in which the DIP-2 slot is
+in the input register, so its last cycle is on ``spi_tdat`` at most 6 cycles
+after the DIP-2 slot is on ``spi_tstat``, and never later.
 
 A counter ``train_count`` counts core cycles since the last training started.
 Training is due when ``train_count >= DATA_MAX_T - LEAD``, with
