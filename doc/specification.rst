@@ -48,7 +48,7 @@ Packet-end tags            16              per channel
 Burst length               64 bytes        at most, four 16-byte blocks
 Credit unit                16 bytes        one block
 Ingress acceptance         100 %           one word per ingress cycle, packets of
-                                           5 bytes or more
+                                           13 bytes or more (section 8)
 Pending selections         3               behind the segment in progress
 Status to burst            12 cycles       at most, core cycles
 =========================  ==============  ====================================
@@ -331,8 +331,8 @@ therefore wait behind the segment in progress. The selected channel is the
 first candidate at or after the select pointer. Its hold is set and its PAV is
 cleared.
 
-Three pending selections are needed to keep one-word segments back to back.
-When the last word of a segment is on the pins in cycle u, the selection that
+Three pending selections are needed to keep one-word segments back to back
+while candidates with PAV set are waiting. When the last word of a segment is on the pins in cycle u, the selection that
 takes its place is on the pins in cycle u + 2 and brings its first word in
 cycle u + 4 at the earliest, so the words of cycles u + 1 to u + 3 must come
 from selections already made.
@@ -544,27 +544,45 @@ The block must accept one ingress word in every ingress cycle with all channels
 active and the network processor granting credit. The ingress bus carries one
 word per 12.86 ns, and egress spends core cycles of 12.80 ns in the 78.125 MHz
 grade, so the core has 1.0047 cycles for every ingress word. The 100 MHz grade
-gives 1.286 cycles, so the derivation below, made at 78.125 MHz, holds in both
-grades.
+gives 1.286 cycles.
 
 The egress needs ``1 + ceil(w / 2)`` core cycles for a packet of w words (one
 cycle for the payload control word and one per SRAM row), and a packet longer
 than 16 words needs one such burst per 64 bytes. A full burst of 64 bytes
-takes 9 core cycles for 16 ingress words. Acceptance is 100 % where
-``1 + ceil(w / 2) <= 1.0047 * w``, which holds for every w of 2 or more, that
-is for every packet of 5 bytes or more, and so for any mix of such packets.
-Training costs 6 of 4096 cycles at the reset values, within the 0.47 % by
-which the core clock is faster.
+takes 9 core cycles for 16 ingress words. Each status frame can cost the
+egress up to 3 more cycles, because no burst starts while its DIP-2 slot is in
+the input register and the offers of the two cycles after a commit with a
+fresh channel are not used (section 5). A cut adds one payload control word,
+but only where the sequencer was busy in cycle 0, so the cost stays within
+3 cycles. Training takes ``T_train`` cycles in every DATA_MAX_T. For a frame
+period of P cycles, acceptance is therefore 100 % where
 
-Packets of 1 to 4 bytes are a stated limitation. Each is one word and needs
-two core cycles, so a stream of such packets alone is accepted at about 50 %
-(about 64 % in the 100 MHz grade).
-A mix that contains them keeps 100 % while the core cycles that its packets
-need, summed, stay within 1.0047 times their ingress words, less the training
-share.
+::
 
-On the ingress side, one-word segments follow each other without an idle
-cycle, because three selections can be pending (section 4).
+   (ceil(w / 16) + ceil(w / 2)) / w <= 1.0047 * (1 - 3 / P - T_train / DATA_MAX_T)
+
+in the 78.125 MHz grade, with 1.286 in place of 1.0047 at 100 MHz. Packets of
+4 words or more need at most 0.80 cycles per word (4 cycles for 5 words). At
+the reset training settings (ALPHA = 1, DATA_MAX_T = 4096) the right side is
+at least 0.877 at 78.125 MHz for every frame period that section 7 allows
+(P >= 24), and 0.945 with the reset calendar (P = 52 at 50 channels). In the
+78.125 MHz grade acceptance is therefore 100 % for packets of 13 bytes or
+more, and for any mix of them, with any legal calendar at the reset training
+settings, and with other training settings while
+``3 / P + T_train / DATA_MAX_T <= 0.20``. Packets of 5 to 12 bytes need one
+cycle per word, which the 0.47 % margin cannot hold against the frames, so a
+stream of them alone is accepted below 100 %. In the 100 MHz grade the right
+side is at least 1.12 at the reset training settings, so acceptance is 100 %
+for packets of 5 bytes or more, where packets of 2 words take every selection
+that the arbiter can make.
+
+Packets of 1 to 4 bytes are a stated limitation. Each is one word and a
+segment of its own. A selection clears the channel's PAV, only the answer to
+a poll sets it again, and a selection takes the place of that cycle's poll,
+so in a steady stream at most every second ingress cycle can select. A stream
+of such packets alone is therefore accepted at about 50 % in both grades. A
+mix that contains them keeps 100 % while its segments average at least
+2 words and its packets meet the egress bound above, summed over the mix.
 
 The figure ``ingress_accept_pct`` is the number of accepted ingress words over
 the number of ingress cycles in the steady window of the workload run, in

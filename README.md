@@ -176,8 +176,9 @@ through) is observable but never reached by the bench's traffic; the k-induction
 unobservable by the SBY proofs in `tests/formal/` (`make formal`, outside CI). Survivor 9 is
 now caught by the bench (runs/verif_04_calendar_model.rst).
 
-Known weaknesses: packets of 1 to 4 bytes alone are accepted at about 50 % at 78.125 MHz (the
-specification's throughput section derives it); per-channel reads by a channel number of
+Known weaknesses: packets of 1 to 4 bytes alone are accepted at about 50 % in both grades, and
+packets of 5 to 12 bytes alone below 100 % at 78.125 MHz, where each status frame can cost the
+egress 3 cycles (the specification's throughput section derives both); per-channel reads by a channel number of
 50 to 63 would read x in the RTL, so the equivalence jobs take an x of the RTL as any value
 (runs/equiv_01_channels50.rst), while the SBY proof `channel_index` shows that no such
 number indexes a per-channel array and every bench run asserts it at the pins; the SRAMs
