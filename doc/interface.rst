@@ -100,6 +100,16 @@ poll. The arbiter chooses as follows, from its PAV, hold and room vectors.
   During a core reset no poll takes effect, but holds are still released on
   time and answers to polls issued before the reset still update PAV.
 
+The room flag of channel c is computed in the core from the fill of its
+channel FIFO (words stored and not yet read, pad words included) and its tags
+in use, counting a tag that is being written. It is set when the fill is below
+``WM[c]``, or when ``WM[c]`` is not 0 and the fill is below 4 words, and in
+both cases fewer than 15 tags are in use. A watermark of 0 therefore holds the
+channel off. The flag is 0 during a core reset, while the core sees an ingress
+reset and during the EOP-abort walk, and it reaches the arbiter through a
+synchronizer. The Ajman-AGG Specification, section 3.4, derives the fill that
+this rule allows.
+
 At the pins, a selection is outstanding from the cycle in which it is on the
 pins up to and including the cycle in which the last word of its segment is on
 the pins. A selection is on the pins in a cycle only if fewer than four were
@@ -203,7 +213,8 @@ its words, or an SOP inside it) or when the EOP word has ``ing_err``, and
 Rule 4 takes the fill with the channel's read pointer of the previous core
 cycle, which can only make it stricter, and counts a tag being written in the
 same cycle among the tags in use. Rule 4 never applies while every watermark is
-48 words or less.
+48 words or less, because the room flag of section 2.1 then keeps the fill at
+or below 63 words.
 
 ``CNT_PROTO`` counts every word under rule 1 and every word under rule 3,
 which is one per drop start, because the words after it fall under rule 2 and
@@ -578,7 +589,8 @@ built). The map is as follows.
 ==================  =================  =====  ============  ======  ===============================================
 Address             Name               Bits   Reset         Access  Use
 ==================  =================  =====  ============  ======  ===============================================
-``0x000 + c``       ``WM[c]``          5:0    32            RW      watermark in 32-bit words, 48 at most
+``0x000 + c``       ``WM[c]``          5:0    32            RW      watermark in 32-bit words, 48 at most, for
+                                                                    the room flag of section 2.1
 ``0x040 + c``       ``MB1[c]``         7:0    8             RW      MaxBurst1 in 16-byte blocks (STARVING)
 ``0x080 + c``       ``MB2[c]``         7:0    4             RW      MaxBurst2 in 16-byte blocks (HUNGRY)
 ``0x100 + k``       ``CAL[k]``         5:0    k mod CH      RW      calendar entry k (0 to 127), channel number

@@ -24,11 +24,11 @@ delivered in two speed grades of one die, with the core clock at 78.125 MHz or
 at 100 MHz (section 16).
 
 In normal operation the polling arbiter polls one channel address per ingress
-cycle and selects a channel whose mapper FIFO has data and whose own FIFO is
-below its watermark. Each selection brings one segment of at most 64 bytes.
-Words cross into the core clock through a 16-entry asynchronous FIFO, and the
-FIFO manager writes them into the channel's FIFO in the data SRAMs and records
-every packet end as a tag. The status receiver checks each status frame and,
+cycle and selects a channel whose mapper FIFO has data and whose own FIFO has
+room under its watermark (section 3.4). Each selection brings one segment of
+at most 64 bytes. Words cross into the core clock through a 16-entry
+asynchronous FIFO, and the FIFO manager writes them into the channel's FIFO
+in the data SRAMs and records every packet end as a tag. The status receiver checks each status frame and,
 at a good DIP-2, sets the credit of every channel that the frame reports. The
 burst scheduler grants round robin among the channels that have both data and
 credit, and the transmit framer sends each burst with its control words and
@@ -300,20 +300,24 @@ waiting for that read is not eligible for a grant.
 Watermark and room flag
 -----------------------
 
-The room flag of a channel is ``fill < WM[c]`` and ``tags_used < 15``, where
-``tags_used = tag_wr[c] - tag_rd[c]``. It is registered in the core, crosses to
-the ingress clock through a synchronizer per channel, and is forced to 0 during
-a core reset, while the core sees an ingress reset, and during the EOP-abort
-walk.
+The room flag of a channel follows the rule of the interface specification,
+section 2.1, on the fill ``wr[c] - rd[c]`` and on ``tags_used = tag_wr[c] -
+tag_rd[c]``. It is registered in the core, crosses to the ingress clock
+through a synchronizer per channel, and is forced to 0 during a core reset,
+while the core sees an ingress reset, and during the EOP-abort walk. A
+watermark of 1 to 3 words admits fills below 4, so a channel that holds part
+of a block and no packet end can still take the words that make it eligible
+for a burst.
 
 The largest legal watermark is 48 words (192 bytes). A channel is selected
-only while its flag is set, which means a fill of at most ``WM - 1`` = 47 words
-when the flag was computed, and reads only lower the fill after that. The hold
-(section 4) keeps every other segment of the channel out until this one shows
-in the flag. One segment adds at most 16 word positions, pad included, because
-packets start at even indices and every segment but the last of a packet is 16
-words long. The fill therefore stays at or below 47 + 16 = 63 words, which
-leaves the one word that an EOP-abort filler needs. The same argument keeps
+only while its flag is set, which means a fill of at most ``max(WM, 4) - 1``
+words when the flag was computed (47 words at WM = 48), and reads only lower
+the fill after that. The hold (section 4) keeps every other segment of the
+channel out until this one shows in the flag. One segment adds at most 16
+word positions, pad included, because packets start at even indices and every
+segment but the last of a packet is 16 words long. The fill therefore stays at
+or below ``max(WM, 4) - 1 + 16`` words, 63 at WM = 48, which leaves the one
+word that an EOP-abort filler needs. The same argument keeps
 ``tags_used`` at or below 15 after a segment, and the 16th tag is kept for the
 abort. Watermark values of 49 to 63 are accepted by the register, but can then
 overflow the FIFO, and an overflow aborts the packet.
