@@ -71,12 +71,12 @@
       "+test=status_err",
       "+test=ingress_err",
       "+test=credit",
-      "+test=watermark",
+      "+test=watermark,low_watermark",
       "+test=ring",
       "+test=reset_alone",
       "+test=ing_reset_abort",
       "+test=reset_all +verilator+rand+reset+2",
-      "+test=poll",
+      "+test=poll,stray_select",
       "+test=fresh"
     ]
   },
