@@ -167,9 +167,12 @@ bench-verilator:
 # Each bench case patches a copy of the RTL and must fail the run named
 # beside it on the error that its header names.
 # The 50-channel cases name the errors of that die's runs; the 64-channel
-# die has its own case, for the walk's last channel.
-BENCH_CASES_50 := bench_bad_payload_channel:+test=workload bench_bad_calendar_at_dip2:+test=fresh
-BENCH_CASES_64 := bench_bad_walk_64:+test=ing_reset_abort
+# die has its own case, for the walk's last channel. The ingress cases run
+# on both dies.
+BENCH_CASES_50 := bench_bad_payload_channel:+test=workload bench_bad_calendar_at_dip2:+test=fresh \
+                  bench_bad_stray_select:+test=stray_select bench_bad_low_watermark:+test=low_watermark
+BENCH_CASES_64 := bench_bad_walk_64:+test=ing_reset_abort \
+                  bench_bad_stray_select:+test=stray_select bench_bad_low_watermark:+test=low_watermark
 BENCH_CASES    := $(BENCH_CASES_$(DIE))
 
 .PHONY: bench-cases
