@@ -490,3 +490,33 @@ its sign-off runs and checks.
 |        |                                      |          | and the sign-off's equiv and rtl checks  |                        |
 |        |                                      |          | stand.                                   |                        |
 +--------+--------------------------------------+----------+------------------------------------------+------------------------+
+
+
+Ingress faults after release 1.3
+================================
+
+The two rows below are faults of the released RTL that directed input
+sequences at the pins showed on both dies. Both are fixed in the RTL, and
+both layouts were built again from it.
+
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| ID    | Failing case                         | Severity | Fix, or reason for none                  | Covered by             |
++=======+======================================+==========+==========================================+========================+
+| DR-43 | Poll of channel c in ingress cycle   | high     | The arbiter attributes the word in its   | test=stray_select (24  |
+|       | t, PAV in t + 1, a word with SOP,    |          | input register with the selections       | cases at leads of 1 to |
+|       | EOP and a parity error in t + 3 and  |          | outstanding at the pins in that word's   | 3 cycles) and its bad  |
+|       | the selection of c in t + 4. The     |          | cycle, the count less a selection in the | case at both dies (run |
+|       | word was stored as a one-word packet |          | output register, so the word is          | verif_08)              |
+|       | of c sent with EOP abort, ended the  |          | discarded and counted in CNT_PROTO.      |                        |
+|       | segment, and c's real packet was     |          |                                          |                        |
+|       | then discarded.                      |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
+| DR-44 | WM[c] = 1, 2 or 3 and a 30-word      | high     | The room flag is also set below a fill   | test=low_watermark and |
+|       | packet whose first word lacks SOP    |          | of 4 words for every non-zero watermark, | its bad case at both   |
+|       | and whose sixth has it. Eleven words |          | which keeps the fill within 63 words.    | dies (run verif_08)    |
+|       | are stored, two blocks leave, and    |          | The interface specification states the   |                        |
+|       | the 3 left keep the room flag at 0   |          | rule. A lower bound on WM would leave a  |                        |
+|       | while the scheduler waits for 4      |          | hang on a legal register value.          |                        |
+|       | words or a packet end, so the        |          |                                          |                        |
+|       | channel stops until a reset.         |          |                                          |                        |
++-------+--------------------------------------+----------+------------------------------------------+------------------------+
