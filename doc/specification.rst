@@ -776,10 +776,13 @@ Each pair's read pins get their capture registers or a buffer within about
 150 um, because ``dout1`` drives at most 27.6 fF.
 
 The ingress registers and their input logic are held in a region along the
-west edge, 1000 um high and centred on the core. The write bus of rows 1
+west edge, 1100 um high and centred on the core. The write bus of rows 1
 and 2 leaves the ingress region through the mouth of the middle write
 channel, and a region of 800 um packed its logic into that mouth until
-global routing asked for 148 % of the tracks there (run route_03).
+global routing asked for 148 % of the tracks there (run route_03). At
+1000 um the room flags' repair buffers crowded the same mouth to 141 %, and
+detailed routing took 37 minutes. At 1100 um, with global routing holding
+back 15 % of each signal layer, the mouth stays at 117 % (run place_08).
 
 The egress units sit between the two read channels and the SPI-4.2 pins,
 north of ``u_tag``, which leaves the southeast quarter of the core almost
@@ -1439,8 +1442,8 @@ empty, because each per-channel field of the register file feeds a select in
 the scheduler, the credit table or the status receiver, and fencing the file
 south stretched every such net on the 50-channel die (run place_06). The
 crowded logic north of ``u_tag`` is relieved instead by global routing that
-holds back 15 % of each layer, which let detailed routing close in seven
-passes (run place_07). The band of low density along the north edge east of
+holds back 15 % of each layer, as on the 50-channel die, which let detailed
+routing close in seven passes (run place_07). The band of low density along the north edge east of
 the array is kept, so that the ECO's pin move can be made on this die later.
 
 The pins lie on the same edges as on the 50-channel die. Their positions on

@@ -22,9 +22,11 @@ set supply_sources_file     supply_sources.toml
 # ----------------------------------------------------------------------
 
 # The ingress fence spans the mouth of the middle write channel, through
-# which the write bus of rows 1 and 2 leaves the ingress region. At 800 um
-# its logic packed that mouth to 148 % of the routing capacity.
-set ingress_fence_height    1000.0
+# which the write bus of rows 1 and 2 leaves the ingress region. Its logic
+# and the room flags' repair buffers packed that mouth to 148 % of the
+# routing capacity at 800 um and to 141 % at 1000 um. Each 100 um more
+# costs about 0.13 points of utilization in repair buffers.
+set ingress_fence_height    1100.0
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -37,8 +39,9 @@ set east_tap_split          area
 # Routing
 # ----------------------------------------------------------------------
 
-# No capacity is held back for detailed routing. Cuts of 0.45 on met1 and
-# 0.35 on met2 tripled the overflow beside the SRAM array.
-set route_adjustment        0.0
+# Capacity held back in global routing spreads the routes at the mouth of
+# the middle write channel. Cuts of 0.45 on met1 and 0.35 on met2 tripled
+# the overflow beside the SRAM array.
+set route_adjustment        0.15
 
 set route_repair_rounds     2
