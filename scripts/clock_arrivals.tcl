@@ -135,7 +135,7 @@ foreach clock $clock_names {
 # ----------------------------------------------------------------------
 
 # Buffers and inverters that repair may put between a port and its register
-set pass_pattern {__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$}
+set pass_pattern {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$}
 
 proc passes {inst} {
   return [regexp $::pass_pattern [get_full_name [get_property $inst liberty_cell]]]
