@@ -74,7 +74,7 @@ named message. Both run at 50 and at 64 channels.
 Case                       Run                        Message on the faulty RTL
 =========================  =========================  ===================================================
 bench_bad_stray_select     ``test=stray_select``      channel 1: packet of 12 bytes not delivered whole
-                                                      after a stray word 1 cycle before its selection
+                                                      after a stray word at lead 1
 bench_bad_low_watermark    ``test=low_watermark``     channel 2 stopped at a watermark of 1, 0 of 2
                                                       packets delivered in 4000 cycles with 3 words
                                                       stored
