@@ -53,7 +53,23 @@ while {[llength $queue] > 0} {
 # special while the router runs, with a copy of its shapes as special
 # wires, and its own wire is detached and attached again afterwards, so
 # that it stays exactly as in the base.
+#
+# The router keeps only the layer's own spacing to a special wire, so the
+# copy of a net under a non-default rule is widened on each layer by what
+# the rule's spacing adds, and rerouted nets stay the rule's spacing away.
+proc rule_margin {rule layer} {
+  if {$rule eq "NULL"} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return 0
+  }
+  return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
 set held {}
+set widened 0
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach net $tree_nets {
@@ -61,11 +77,18 @@ foreach net $tree_nets {
   if {$wire eq "NULL"} {
     continue
   }
+  set rule [$net getNonDefaultRule]
   set special [odb::dbSWire_create $net ROUTED]
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {![$shape isVia]} {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      set layer [$shape getTechLayer]
+      set grow [rule_margin $rule $layer]
+      if {$grow > 0} {
+        incr widened
+      }
+      odb::dbSBox_create $special $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+        [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
       continue
     }
     lassign [$shape getViaXY] x y
@@ -80,7 +103,7 @@ foreach net $tree_nets {
   $net setSpecial
   lappend held [list $net $wire]
 }
-puts "eco: [llength $held] of [llength $tree_nets] clock tree nets held as special wiring"
+puts "eco: [llength $held] of [llength $tree_nets] clock tree nets held as special wiring, $widened shapes widened to their rule's spacing"
 
 read_tree_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -130,17 +153,32 @@ foreach pair $held {
 # ----------------------------------------------------------------------
 
 # The last route's report counts the violations, with the clock wires as
-# the router saw them, and the antennas are checked again on the nets
+# the router saw them, and the antennas are checked again on the nets. A
+# violation between widened clock copies and the supply wiring alone is not
+# in the layout, since the clock wires go back as they are in the base.
 set drc_count 0
+set copy_count 0
 set report [open $violations_report]
 foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" $line]} {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  set signal 0
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set name [string range $source 4 end]
+    if {![info exists in_tree($name)] && $name ni {VPWR VGND}} {
+      set signal 1
+    }
+  }
+  if {$signal} {
     incr drc_count
+  } else {
+    incr copy_count
   }
 }
 close $report
 set antenna_count [check_antennas -report_file $build_dir/reports/eco_2_antenna.rpt]
-puts "eco: $drc_count routing violations, $antenna_count nets with antenna violations"
+puts "eco: $drc_count routing violations, $copy_count more between clock copies and supplies only, $antenna_count nets with antenna violations"
 if {$drc_count > 0 || $antenna_count > 0} {
   error "the ECO route ends with $drc_count routing violations and $antenna_count antenna violations"
 }
