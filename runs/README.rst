@@ -87,6 +87,19 @@ place_07 4 rounds       routed    +0.490        n/a           0.000  +0.091   n/
 signoff_11 64 ch 78 MHz routed    +2.611        n/a           0.000  +0.091   0     0       0.652     46.34%
 signoff_11 64 ch 100    routed    +0.490        n/a           0.000  +0.091   0     0       0.652     46.34%
 signoff_11 rel 64 100   routed    +0.490        n/a           0.000  +0.091   0     0       0.652     46.34%
+place_08 50 ch 1000 um  global    -2.780        n/a           -162.6 n/a      41    n/a     n/a       46.39%
+place_08 1000 um 0.15   global    -2.420        n/a           -120.2 n/a      n/a   n/a     n/a       46.29%
+place_08 mouth kept out global    -1.280        n/a           -72.35 n/a      n/a   n/a     n/a       46.39%
+place_08 1100 um 0      global    +0.770        n/a           0.000  n/a      n/a   n/a     n/a       46.59%
+place_08 1100 um 0.08   global    +0.880        n/a           0.000  n/a      n/a   n/a     n/a       46.58%
+place_08 1100 um 0.15   global    +0.730        n/a           0.000  n/a      n/a   n/a     n/a       46.58%
+place_08 1200 um 0.15   routed    +0.241        n/a           0.000  +0.085   n/a   0       n/a       46.86%
+place_08 64 ch wide 120 routed    +0.541        n/a           0.000  +0.089   n/a   0       n/a       n/a
+place_08 64 ch pad 0.15 routed    +0.536        n/a           0.000  +0.091   n/a   0       n/a       n/a
+signoff_12 64 ch 78 MHz routed    +2.820        n/a           0.000  +0.056   n/a   0       0.650     46.31%
+signoff_12 64 ch 100    routed    +0.230        n/a           0.000  +0.056   n/a   0       0.650     46.31%
+signoff_12 50 ch 78 MHz routed    +1.902        n/a           0.000  +0.096   n/a   0       0.544     46.61%
+signoff_12 50 ch 100    routed    +0.822        n/a           0.000  +0.096   n/a   0       0.544     46.61%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -100,7 +113,10 @@ run of commit 0d59f6e, on the same netlists and layouts as the whole run. The pl
 leaves and 4 rounds rows give the sign-off's slack at the 10 ns period from partial runs
 (``--only slack,clocks,electrical`` and ``--only slack,electrical``), and the signoff_11 rows
 the record run's figures, and signoff_11 rel 64 100 the release-bar run of ``ajman_agg_64_100``
-of commit 2bbad09.
+of commit 2bbad09. The place_08 global rows give the slack after the repair on the global routes
+and the utilization after it, its routed rows the layout's own report at 10 ns. The signoff_12
+rows give the sign-off's figures at each row's period; the 64 ch 78 MHz row comes from a run of
+the power, slack and clock checks alone on the same layout, since the whole run was killed.
 
 2. Records
 ----------
@@ -147,6 +163,10 @@ verif_06_checks_64.rst             Own checks and proofs at 64 channels
 verif_07_mutants_64.rst            Coverage and mutant survivors at 64 channels
 signoff_10_derivative.rst          Whole sign-off runs of the 64-channel die at both grades
 signoff_11_release13.rst           Release 1.3 record: both 64-channel runs PASS
+verif_08_ingress_faults.rst        Two ingress faults, tests stray_select, low_watermark
+place_08_ingress_mouth.rst         Mouth of the middle write channel, 64-channel skew
+eco_05_trunk_rule.rst              ECO route held to the clock trunk rule's spacing
+signoff_12_ingress_mend.rst        Sign-off runs of the ingress mend, not signed off
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed
@@ -157,5 +177,7 @@ the base and ECO layouts of the whole run signoff_04, and
 signoff_07_layout.png and signoff_07_eco_layout.png those of the release
 1.1 run, and signoff_09_layout.png and signoff_09_eco_layout.png those of
 the release 1.2 runs, signoff_10_derivative_layout.png the first whole
-run's layout of the 64-channel die, and signoff_11_derivative_layout.png its
-layout in the record run of release 1.3.
+run's layout of the 64-channel die, signoff_11_derivative_layout.png its
+layout in the record run of release 1.3, and signoff_12_layout.png the
+50-channel layout of the ingress mend with its 1100 um ingress fence (each
+written by the flow's picture stage, flow/picture.tcl).

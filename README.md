@@ -39,30 +39,42 @@ byte for byte those from which the figures below were read.
 
 For the 50-channel die `signoff/pending` lists no item.
 
-**Release 1.3, the 64-channel derivative die beside release 1.2, is recorded and waits for its
-release run.** Its layout is built from the shared scripts with the die's own settings. The
-record run (runs/signoff_11_release13.rst) was `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 5ba0ec4: both dies built, every own check of both dies passed, and the
-64-channel configurations gave SIGNOFF PASS with their figures recorded (`ajman_agg_64` in a
-second run on the same build, after the first was killed for want of memory beside another job).
-The run was stopped before the 50-channel configurations, whose synthesized netlist, DEF, final
-netlist and ECO DEF were byte for byte those of release 1.2; their rows stay those of release
-1.2's record run, with the bench figure `bench_credit_wild_channels` added by a bench run with
-`--record` of each. A release run of commit 2bbad09 with three configurations at a time ran out
-of memory (`ajman_agg_64` killed); of its runs, `ajman_agg_64_100` gave SIGNOFF PASS under the
-release bars (30 passed) and `ajman_agg` failed only its record check, on that missing figure,
-which is now recorded. No release run of the six has passed yet.
+Release 1.2's RTL has two ingress faults (review rows DR-43 and DR-44): a stray word one
+cycle before a selection is stored as the first word of its segment, and a channel with a
+watermark of 1 to 3 words can stop for good after a packet that opens inside a segment. The
+RTL after it mends both on both dies (section "RTL freeze").
 
-| Configuration | Grade | Die | Record run (commit 5ba0ec4) | Release bars, commit 2bbad09 |
-|---|---|---|---|---|
-| `ajman_agg_64` | 78.125 MHz | 64 channels | SIGNOFF PASS (28 passed) | killed for want of memory |
-| `ajman_agg_64_100` | 100 MHz | 64 channels | SIGNOFF PASS (28 passed) | SIGNOFF PASS (30 passed) |
+**Release 1.3, both dies with the ingress mend, is not signed off.** The sign-off run
+signoff_12 (runs/signoff_12_ingress_mend.rst) was `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone of commit 3fe0094. It built both dies and the ECO revision, and the own checks
+failed on the 50-channel die's routed utilization (46.61 %, window 45.5 to 46.5 %), the
+64-channel die's core clock skew (0.774 ns at ss, at most 0.7 ns), and two faults that were
+fixed after the build (the clock tree check's port search, and the ECO route's spacing to the
+clock trunks, run eco_05). No record was made. The six configurations were then run on the same
+build without `--record`, so their record checks compare with the figures of the RTL before the
+mend. `signoff/pending` lists the two open own checks, the slew pins of the 50-channel die, the
+64-channel mutant draw and the missing record.
+
+| Configuration | Grade | Die, revision | Sign-off run on the build of 3fe0094 |
+|---|---|---|---|
+| `ajman_agg_64` | 78.125 MHz | 64 channels | killed for want of memory after 19 checks had passed |
+| `ajman_agg_64_100` | 100 MHz | 64 channels | SIGNOFF FAIL: mutants (25 of 30, at least 26), record; 28 passed |
+| `ajman_agg` | 78.125 MHz | 50 channels | SIGNOFF FAIL: electrical (5 slew pins at ss, 1 at tt), record; 28 passed |
+| `ajman_agg_100` | 100 MHz | 50 channels | SIGNOFF FAIL: electrical (the same pins), record; 28 passed |
+| `ajman_agg_eco` | 78.125 MHz | 50 channels, ECO | not run (the ECO route changed after the build) |
+| `ajman_agg_100_eco` | 100 MHz | 50 channels, ECO | not run |
+
+Release 1.3 as planned before the mend, the 64-channel derivative beside release 1.2, had its
+record run (signoff_11, commit 5ba0ec4: SIGNOFF PASS at both grades of the 64-channel die) and
+no release run; it carries the faults above and is not released.
 
 ## Targets and results
 
-The figures come from the whole run signoff_09 of commit 78960aa, and the release run of commit
-0d59f6e gave the same sign-off figures (runs/signoff_09_release.rst); releases 1.0 and 1.1 are in
-the release table below.
+The figures of the first tables are release 1.2's: they come from the whole run signoff_09 of
+commit 78960aa, and the release run of commit 0d59f6e gave the same sign-off figures
+(runs/signoff_09_release.rst); releases 1.0 and 1.1 are in the release table below. The layouts
+of the ingress mend, which are not signed off, have a table of their own at the end of this
+section.
 
 | Target | Specification | Base revision, 78.125 MHz | Base revision, 100 MHz |
 |---|---|---|---|
@@ -105,7 +117,8 @@ outline, SRAMs, other pins), and adds the following. The SPI-4.2 lines come from
 ### 64-channel derivative die
 
 The figures come from the record run signoff_11 of commit 5ba0ec4 (the two 64-channel
-configurations) and the project's own checks in the same run (runs/signoff_11_release13.rst).
+configurations) and the project's own checks in the same run (runs/signoff_11_release13.rst),
+on the RTL before the ingress mend.
 
 ![routed layout of the 64-channel die](runs/signoff_11_derivative_layout.png)
 
@@ -129,10 +142,29 @@ configurations) and the project's own checks in the same run (runs/signoff_11_re
 | Scan chains | at most 1,000 flops (900 planned) | 12 chains, at most 805 flops | same layout | at most 676 flops |
 | Equivalence with the RTL at 64 channels | proved | synthesized, placed and final netlists by the project's jobs; sign-off `equiv` and `rtl` | same netlist | proved |
 
+### Layouts of the ingress mend
+
+The figures below come from the sign-off runs signoff_12 of commit 3fe0094's build, which are
+not signed off, and from the own checks of the same run (runs/signoff_12_ingress_mend.rst). The
+64-channel figures at 78.125 MHz come from a run of the power, slack and clock checks alone on
+the same layout, since the whole run was killed.
+
+| Target | Specification | 50 ch, 78.125 MHz | 50 ch, 100 MHz | 64 ch, 78.125 MHz | 64 ch, 100 MHz |
+|---|---|---|---|---|---|
+| Cells at synthesis | at most 72,000 (50 ch), 90,000 (64 ch) | 37,969 logic cells, 7,397 flops | same netlist | 45,657 cells | same netlist |
+| Power on the workload, tt | at most 125 mW / 135 mW | 120.67 mW | 129.03 mW | 123.25 mW | 132.46 mW |
+| Setup, func, ss / hold | >= 0 | +1.902 ns / +0.096 ns | +0.822 ns / +0.096 ns | +2.820 ns / +0.056 ns | +0.230 ns / +0.056 ns |
+| Slew, capacitance, fanout | no pin over | 5 slew pins over at ss, 1 at tt (1.402 ns at worst) | the same pins | none over | none over |
+| Core clock insertion and skew, ss | at most 3.5 ns, 0.7 ns | 3.290 ns, 0.642 ns | same tree | 3.480 ns, 0.774 ns (over) | same tree |
+| Utilization | 46 % within 0.5 | 46.61 % (over) | same layout | 46.31 % | same layout |
+| Mutants caught | 26 of 30 and 14 of 20 | passed | passed | not reached | 25 of 30 (fails) |
+| DRC, LVS, antennas | none | none | none | LVS and antennas pass, DRC not reached | none |
+
 ## Status
 
 Signed off: release 1.2 (commit 0d59f6e), both revisions at both speed grades, under the release
-bars. Release 1.1 (commit cd2cbb3) was signed off at 78.125 MHz.
+bars, with the two ingress faults of DR-43 and DR-44 in its RTL. Release 1.1 (commit cd2cbb3) was
+signed off at 78.125 MHz.
 
 Closed: the specification with its speed grades, interface, integration notes and review
 table (DR-1 to DR-42); the two protocol models (`make model`); the full-size RTL with
@@ -159,11 +191,20 @@ resets; the own checks, proofs and equivalence of the synthesized, placed and fi
 64 channels; the specification's section on the derivative and the review rows D64-1 to D64-7;
 the record run of both 64-channel configurations, SIGNOFF PASS (runs/signoff_11_release13.rst).
 
-Open: release 1.3, one run of `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-commit that holds the record, at the default of two configurations at a time (about three
-hours; each 64-channel run takes about an hour, most of it in the sign-off's design rule check
-on one core). The attempt at three at a time ran out of memory. `signoff/pending` lists no item
-for either die.
+Done after release 1.3's record, for the ingress mend: the two RTL fixes (DR-43, DR-44) with
+the bench runs `test=stray_select` and `test=low_watermark` and their bad cases; the room rule in
+the interface specification; the 50-channel layout settings for the crowded mouth of the middle
+write channel; the ECO route held to the trunk rule's spacing; the clock tree check's port
+search through inverting buffers; the corrections of the specification, interface and
+integration notes on throughput, resets, training and the register map.
+
+Open, for release 1.3: the 50-channel die's routed utilization (46.61 %, 0.11 points over the
+window, run place_08) and its five slew pins on a room flag net at ss, the 64-channel die's core
+clock skew (0.774 ns at ss, 0.074 ns over, place_08 section 3), and at 64 channels a mutant draw that caught 25 of 30 where 26 are needed
+(new survivors 4 and 6, runs/signoff_12_ingress_mend.rst). Then one `make signoff
+SIGNOFF_FLAGS=--record` and one `make signoff SIGNOFF_FLAGS=--release` from clean checkouts, at
+two configurations at a time and with nothing else on the machine: in signoff_12 a 64-channel
+run was killed for want of memory while a dry run of the landing checks ran beside the two.
 
 Mutant survivors 3, 5, 19, 95 and 99 remain at both
 grades of the 50-channel die, and 5, 19, 21, 22, 95 and 100 at both grades of the 64-channel
@@ -185,22 +226,24 @@ number indexes a per-channel array and every bench run asserts it at the pins; t
 have a typical view only, so every figure that rests on them, the power among them, is an
 estimate; the held select inside a stopped SRAM port (DR-27) was read from the kit's macro
 netlist and no simulation of the macro's circuit was run; `test_mode` holds every clock gate
-open in capture, so stuck-at faults on the gate enables cannot be tested (DR-33); the
-utilization of 46.34 % leaves 0.16 points of the window for later repair; the bench of release 1.2
+open in capture, so stuck-at faults on the gate enables cannot be tested (DR-33); the bench of release 1.2
 misses a stimulus goal of `test=latency` at two of 40 seeds (no training became due 3 cycles
 after a DIP-2; seed 1, which the sign-off runs, passes), which the bench after it closes by
 running on until the goal is met (runs/verif_04_calendar_model.rst); the ring reset test runs 38 phases of the core clock against the ring clock,
 with a core edge on a ring edge in 13 of them, in RTL only (no gate-level run, no proof of the
-crossing); the ECO's router holds the
-clock wires at the layer's own spacing, not the trunk rule's 0.6 um; the trunk spacing check
-(`make eco-trunk-spacing`, in `make eco-checks`) fails an ECO whose rerouted nets come closer,
-and on release 1.2 reads 0.705 um at the nearest (runs/eco_04_clock_wires.rst).
+crossing); the ECO's router keeps only a layer's own spacing to the held clock wires, so the
+ECO route widens their copies by the trunk rule's extra spacing while it runs and counts apart
+the violations that the widened copies raise against supply wiring (runs/eco_05_trunk_rule.rst),
+and the trunk spacing check (`make eco-trunk-spacing`) fails an ECO whose rerouted nets come
+closer than 0.6 um; the stray-word test places its words only while one channel is selected
+alone, one of its 24 cases also passes on the faulty arbiter, and no test shows that a watermark
+of 0 holds a channel off (runs/verif_08_ingress_faults.rst).
 
 Weaknesses of the derivative: at 50 channels the final netlist's equivalence job cannot run
 (the equivalence tool pairs registers only without the x setting that 50 channels need), so the
 50-channel final netlist rests on the sign-off's `equiv` and `rtl` checks, as in release 1.2;
-the power goal at 78.125 MHz is met by 0.7 mW and the clock insertion by about 0.07 ns; the
-routed utilization of 46.34 % leaves 0.16 points of the window; the fourth repair round mends
+on the layout of the ingress mend the power goal at 78.125 MHz is met by 1.75 mW and the clock
+insertion by 0.02 ns, while the skew is over (above); the fourth repair round mends
 a net that the third routed round the crowded logic north of `u_tag`, and a later change there
 may need another; at 64 channels `test=credit` leaves channel 63, which every frame sets again,
 out of its check of held credit, and at 50 channels the reset runs never find the walk's last
@@ -267,6 +310,21 @@ The final netlist's equivalence job now pairs registers and takes the tree's clo
 channel of each die's drawn mutant. `make signoff` builds the two dies side by side and runs
 their own checks side by side, then the 64-channel sign-off runs first.
 
+A fourth change after the freeze, for release 1.3, mends two ingress faults that the RTL of
+releases 1.2 and 1.3 had on both dies (review rows DR-43 and DR-44, runs/verif_08_ingress_faults.rst).
+The arbiter took a word that was on the pins one cycle before a selection as the first word of
+that selection's segment, since it counted a selection decided in the word's own cycle; it now
+counts only the selections outstanding at the pins in that cycle, so the word is discarded and
+counted in `CNT_PROTO`. A channel with a watermark of 1 to 3 words stopped for good after a
+packet that opened inside a segment; the room flag is now also set below a fill of 4 words for
+every watermark but 0, as the interface specification states. No port changes, and the
+bench gains the runs `test=stray_select` and `test=low_watermark` with a bad case for each. The
+50-channel netlist and layout are no longer those of release 1.2: its layout takes an ingress
+fence of 1100 um and holds back 15 % of the routing capacity, for the mouth of the middle write
+channel (runs/place_08_ingress_mouth.rst), and the ECO route keeps its rerouted nets at the
+clock trunk rule's spacing (runs/eco_05_trunk_rule.rst). No earlier ECO script or patch is
+superseded, since the ECO revision's pin move is made by the same scripts on each new base.
+
 ## Releases
 
 The table gives each release and its figures. Each stays buildable from its commit.
@@ -284,13 +342,14 @@ The table gives each release and its figures. Each stays buildable from its comm
 | ECO output setup at 6.7 ns | +3.518 ns | +3.516 ns | +3.189 ns | +0.389 ns |
 | Run record | runs/signoff_05_release.rst | runs/signoff_07_release.rst | runs/signoff_09_release.rst | runs/signoff_09_release.rst |
 
-Release 1.3, the 64-channel derivative beside release 1.2, has its record (run signoff_11) and
-no release run yet. Releases 1.0 and 1.1 are rebuilt by `make signoff SIGNOFF_FLAGS=--release`
+Release 1.3, both dies with the ingress mend, is not signed off (runs signoff_11 and
+signoff_12, section "Status"). Releases 1.0 and 1.1 are rebuilt by `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout, in about 75 and 92 minutes on 8 threads. Release 1.2's commit runs the
 four configurations, two at a time (104 minutes for the whole run signoff_09, 97 for the
 release run of release 1.2). From commit 5ba0ec4 on the same target builds both dies and runs
-the six configurations, two at a time: in the record run the build and own checks took about
-17 minutes and each 64-channel run about an hour. The hand-off views
+the six configurations, two at a time: in the record run signoff_11 the build and own checks
+took about 17 minutes and each 64-channel run about an hour, and in signoff_12 the build took
+about 18 minutes and the own checks about 35. The hand-off views
 land in `build/handoff/` (base) and `build/eco/handoff/` (ECO): GDS, LEF, Liberty per corner,
 netlist, SPEF per corner, SDC per mode at 100 MHz and the func SDC of the 78.125 MHz grade.
 The sign-off reports land in `build/signoff/NAME/` for each configuration. The integration
