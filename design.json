@@ -76,7 +76,7 @@
       "+test=reset_alone",
       "+test=ing_reset_abort",
       "+test=reset_all +verilator+rand+reset+2",
-      "+test=poll,stray_select",
+      "+test=poll,stray_select,poll_resume",
       "+test=fresh"
     ]
   },
