@@ -74,6 +74,20 @@ the clock skew of the 64-channel die.
 * record: setup slack 0.230 ns against the recorded 0.490 ns, wire length
   and excepted endpoints, as expected for a new netlist and layout.
 
+After the run the bench gained ``test=poll_resume``, chained into the poll
+run: with every channel empty it asserts a core reset 48 times at 12 poll
+pointer positions and 4 clock phases, and checks that the polls go on from
+the frozen pointer. On a bench built by hand from this run's mutated netlist
+(compiled at -O0), it fails on mutant 6 (``poll of channel 58 after a core
+reset, where the poll pointer was at channel 57``, 3 of 48 resets) and passes
+with no mutant; the sign-off's mutant check was not run again. The same
+change skips the training check in the cycles after a core reset starts, as
+the bench's other egress checks already did, since a reset may cut a
+training sequence before the idle words. No legal input was found that
+reaches mutant 4: an EOP never meets 15 tags in use while the room flag and
+the hold keep one segment of a channel in flight. The sign-off bench passed
+with the new test at 50 channels (12.8 and 10 ns) and 64 channels (12.8 ns).
+
 The other 28 checks passed: lock, design, size, structure, equiv, rtl,
 bench, gatesim, coverage, crossings, lvs, drc, antenna, grid, ir, placement,
 routing, parasitics, corners, slack, electrical, clocks, constrained,

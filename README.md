@@ -201,7 +201,8 @@ integration notes on throughput, resets, training and the register map.
 Open, for release 1.3: the 50-channel die's routed utilization (46.61 %, 0.11 points over the
 window, run place_08) and its five slew pins on a room flag net at ss, the 64-channel die's core
 clock skew (0.774 ns at ss, 0.074 ns over, place_08 section 3), and at 64 channels a mutant draw that caught 25 of 30 where 26 are needed
-(new survivors 4 and 6, runs/signoff_12_ingress_mend.rst). Then one `make signoff
+(new survivors 4 and 6, runs/signoff_12_ingress_mend.rst; the bench's `test=poll_resume`, added
+since, catches 6 on a mutant bench built by hand, and no legal input was found for 4). Then one `make signoff
 SIGNOFF_FLAGS=--record` and one `make signoff SIGNOFF_FLAGS=--release` from clean checkouts, at
 two configurations at a time and with nothing else on the machine: in signoff_12 a 64-channel
 run was killed for want of memory while a dry run of the landing checks ran beside the two.
