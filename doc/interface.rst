@@ -663,11 +663,14 @@ Ring write to ``MB1[c]`` or ``MB2[c]`` against a   order free, a commit uses the
 commit or a burst                                  already set keeps its value
 Ring write to ``CAL``, ``CAL_LEN`` or ``CAL_M``    order free, the new value applies from the slot in the cycle of
 against status slots                               the access. A ``CAL`` entry costs nothing. A ``CAL_LEN`` or
-                                                   ``CAL_M`` write that changes the frame length makes every
-                                                   following frame bad in SYNC, because the receiver keeps its
-                                                   frame position, until the fourth ends SYNC (``CNT_DIP2`` + 4,
-                                                   ``CNT_SYNCLOSS`` + 1, every credit cleared). The receiver
-                                                   then locks on the new frames in HUNT
+                                                   ``CAL_M`` write that changes the frame length moves the end
+                                                   of the frame in progress, because the receiver keeps its
+                                                   frame position. Unless the network processor sends that
+                                                   frame at the new length and the write takes effect before
+                                                   its DIP-2 slot, the frames that follow are misaligned, SYNC
+                                                   is lost at the fourth bad frame in a row (every credit
+                                                   cleared), and the receiver then locks on the new frames in
+                                                   HUNT
 Ring write to ``DATA_MAX_T`` or ``ALPHA``          order free, the training in progress keeps its ALPHA
 against training
 Counter event against a clearing write             the write wins, and the counter is 0

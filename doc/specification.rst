@@ -537,9 +537,13 @@ ALPHA  T_train      Smallest P
 15     76 cycles    90 slots
 =====  ===========  ================
 
-With the reset calendar (L = 64, M = 1, P = 66) ALPHA may be 1 to 10. The reset
-value of DATA_MAX_T is 4096 cycles (52.4 us at 78.125 MHz, 41.0 us at
-100 MHz), and training then takes 6 of every 4096 cycles.
+A training can start ``DATA_MAX_T - P - 24`` cycles after the one before, so
+training takes at most ``T_train`` cycles in every ``DATA_MAX_T - P - 24``.
+With the reset calendar (L = CH, M = 1, P = CH + 2) ALPHA may be 1 to 7 at
+50 channels (P = 52) and 1 to 10 at 64 channels (P = 66). The reset value of
+DATA_MAX_T is 4096 cycles (52.4 us at 78.125 MHz, 41.0 us at 100 MHz), and
+training then takes at most 6 of every 4020 cycles at 50 channels and 6 of
+every 4006 at 64 channels.
 
 Throughput
 ==========
@@ -558,12 +562,13 @@ egress up to 3 more cycles, because no burst starts while its DIP-2 slot is in
 the input register and the offers of the two cycles after a commit with a
 fresh channel are not used (section 5). A cut adds one payload control word,
 but only where the sequencer was busy in cycle 0, so the cost stays within
-3 cycles. Training takes ``T_train`` cycles in every DATA_MAX_T. For a frame
+3 cycles. Training takes at most ``T_train`` cycles in every
+``DATA_MAX_T - P - 24`` (section 7). For a frame
 period of P cycles, acceptance is therefore 100 % where
 
 ::
 
-   (ceil(w / 16) + ceil(w / 2)) / w <= 1.0047 * (1 - 3 / P - T_train / DATA_MAX_T)
+   (ceil(w / 16) + ceil(w / 2)) / w <= 1.0047 * (1 - 3 / P - T_train / (DATA_MAX_T - P - 24))
 
 in the 78.125 MHz grade, with 1.286 in place of 1.0047 at 100 MHz. Packets of
 4 words or more need at most 0.80 cycles per word (4 cycles for 5 words). At
@@ -573,7 +578,7 @@ at least 0.877 at 78.125 MHz for every frame period that section 7 allows
 78.125 MHz grade acceptance is therefore 100 % for packets of 13 bytes or
 more, and for any mix of them, with any legal calendar at the reset training
 settings, and with other training settings while
-``3 / P + T_train / DATA_MAX_T <= 0.20``. Packets of 5 to 12 bytes need one
+``3 / P + T_train / (DATA_MAX_T - P - 24) <= 0.20``. Packets of 5 to 12 bytes need one
 cycle per word, which the 0.47 % margin cannot hold against the frames, so a
 stream of them alone is accepted below 100 %. In the 100 MHz grade the right
 side is at least 1.12 at the reset training settings, so acceptance is 100 %
