@@ -436,15 +436,19 @@ clock-check: $(PNR_DIR)/reports/6_final_clocks.rpt
 # with its ECO revision, and the 64-channel die), the project's own checks
 # on each, then the sign-off command on the six configurations, two side
 # by side, each on SIGNOFF_CORES cores with its output in a log of its own.
-# The dies build side by side, and so do their own checks. The 64-channel
-# runs come first, since they take longest. One run takes up to about
-# 16 GB, so four at once ran out of the machine's 47 GB, and so did three
-# (two 64-channel runs and a 50-channel one on four cores each).
+# The dies build side by side, and so do their own checks. The runs go in
+# two lanes side by side, each lane one run after another, so that the two
+# 64-channel runs never overlap: a 64-channel run peaks above 20 GB (about
+# 10 GB in the sign-off command itself and 5 GB in its DRC), and two of
+# them side by side ran out of the machine's 47 GB in run signoff_13's
+# release run. Four runs at once ran out as well, and so did three (two
+# 64-channel runs and a 50-channel one on four cores each).
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS    ?=
 SIGNOFF_CORES    ?= 6
-SIGNOFF_PARALLEL ?= 2
-SIGNOFF_CONFIGS := $(TOP)_64 $(TOP)_64_100 $(TOP) $(TOP)_100 $(TOP)_eco $(TOP)_100_eco
+SIGNOFF_LANE_A  := $(TOP)_64 $(TOP)_64_100 $(TOP)_100_eco
+SIGNOFF_LANE_B  := $(TOP) $(TOP)_100 $(TOP)_eco
+SIGNOFF_CONFIGS := $(SIGNOFF_LANE_A) $(SIGNOFF_LANE_B)
 SIGNOFF_LOGS    := $(BUILD_ROOT)/signoff_logs
 
 # The derivative's own checks, at 64 channels where they depend on the
@@ -456,6 +460,7 @@ DIE64_CHECKS    := clock-check check-floorplan-routed views-check-cases equiv-sy
 signoff_args = $(if $(findstring _eco,$(1)),-D build=$(BUILD) -D base=$(ECO_BASE_DIR))
 
 .PHONY: signoff signoff-build-50 signoff-build-64 signoff-checks-50 signoff-checks-64 signoff-configs \
+        signoff-lane-a signoff-lane-b \
         $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
 
 signoff:
@@ -487,9 +492,16 @@ signoff-checks-50:
 signoff-checks-64:
 	$(MAKE) -k DIE=64 $(DIE64_CHECKS)
 
-# Each run's log is printed whole once the run ends
+# Each run's log is printed whole once the run ends; a lane goes on after
+# a failing run
 signoff-configs: $(GRADE_JSONS)
-	$(MAKE) -k -j $(SIGNOFF_PARALLEL) --output-sync=target $(addprefix signoff-config-,$(SIGNOFF_CONFIGS))
+	$(MAKE) -k -j 2 --output-sync=target signoff-lane-a signoff-lane-b
+
+signoff-lane-a:
+	$(MAKE) -k $(addprefix signoff-config-,$(SIGNOFF_LANE_A))
+
+signoff-lane-b:
+	$(MAKE) -k $(addprefix signoff-config-,$(SIGNOFF_LANE_B))
 
 $(addprefix signoff-config-,$(SIGNOFF_CONFIGS)): signoff-config-%:
 	@mkdir -p $(SIGNOFF_LOGS)
