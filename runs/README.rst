@@ -111,6 +111,11 @@ signoff_13 64 ch 78 MHz routed    +2.817        n/a           0.000  +0.058   n/
 signoff_13 64 ch 100    routed    +0.686        n/a           0.000  +0.058   n/a   0       0.659     46.44%
 signoff_13 50 ch 78 MHz routed    +1.734        n/a           0.000  +0.100   n/a   0       0.532     46.43%
 signoff_13 50 ch 100    routed    +0.338        n/a           0.000  +0.100   n/a   0       0.532     46.43%
+signoff_13 rel 64 78    routed    +2.817        n/a           0.000  +0.058   n/a   0       0.659     46.44%
+signoff_13 rel 64 100   routed    +0.686        n/a           0.000  +0.058   n/a   0       0.659     46.44%
+signoff_13 rel 50 78    routed    +1.734        n/a           0.000  +0.100   n/a   0       0.532     46.43%
+signoff_13 rel 50 100   routed    +0.338        n/a           0.000  +0.100   n/a   0       0.532     46.43%
+signoff_13 rel ECO 78   ECO       +1.734        n/a           0.000  +0.100   n/a   0       0.532     46.43%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -132,7 +137,8 @@ The place_09 rows give the layout's own slack at 10 ns: its global rows after th
 global routes, the cap 46.35 row on the extraction after the shift-mode repair (the first
 functional repair round was stopped), with the utilization of the stage after detailed routing
 for the few cells row, and n/a where only the legalizer's count was read. The signoff_13 rows
-give the record run's sign-off figures at each row's period.
+give the record run's sign-off figures at each row's period, and its rel rows those of the
+release run of commit 5d44f41, where ``ajman_agg_100_eco`` reached no verdict.
 
 2. Records
 ----------
@@ -183,7 +189,7 @@ verif_08_ingress_faults.rst        Two ingress faults, tests stray_select, low_w
 place_08_ingress_mouth.rst         Mouth of the middle write channel, 64-channel skew
 place_09_area_and_skew.rst         Setup repair on global routes bounded at 46.40 %, 64-channel pads
                                    counted at 0.16 ns, four repair rounds on the 50-channel die
-signoff_13_ingress_mend.rst        Release 1.3 record of the ingress mend: the six configurations
+signoff_13_ingress_mend.rst        Release 1.3 record of the ingress mend and its release run
 eco_05_trunk_rule.rst              ECO route held to the clock trunk rule's spacing
 signoff_12_ingress_mend.rst        Sign-off runs of the ingress mend, not signed off
 ================================== ===============================================

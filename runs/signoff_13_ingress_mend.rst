@@ -1,5 +1,5 @@
-Record run of the ingress mend
-==============================
+Record run and release run of the ingress mend
+==============================================
 
 1. Run
 ------
@@ -71,9 +71,85 @@ The sign-off's clock figures (skew 0.540 ns, latency 3.088 ns on the
 the same layout reads 0.625 ns of skew and 3.464 ns of insertion by its own
 definition (section 2).
 
-4. Open
+4. Release run
+--------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of commit
+5d44f41, which holds the record of section 1 in runs/signoff.csv, with an
+empty build folder and an empty home folder, in a folder beside the locked
+limits, from 16:40 UTC on 2026-12-28, with nothing else on the machine but
+two one-thread timing runs of ``scripts/port_slack.tcl`` (below) of about a
+minute each during the own checks.
+It built both dies and the ECO revision, and every own check of section 2
+passed with its bad cases by 17:56. The synthesized netlists, the ECO
+netlist and the DEFs of both dies and of the ECO revision are byte for byte
+those of section 1 (compared with ``cmp``).
+
+The sign-off target then started the two 64-channel runs side by side. At
+71 minutes the machine's 47 GB ran out and the kernel killed the sign-off
+command of ``ajman_agg_64`` (11 GB of its own, beside a DRC of 5 GB and a
+timing run of 9 GB), after 19 of its checks had passed and before its
+verdict; ``ajman_agg_64_100`` went on. In the record run the same pair had
+fitted. Two more runs were tried as a third at once, each marked as the
+kernel's first choice when memory runs out so that the two runs of the
+target were safe: ``ajman_agg_64`` beside the two 50-channel base runs, and
+``ajman_agg_100_eco`` beside ``ajman_agg_64`` and ``ajman_agg_eco``. The
+kernel killed each (at 43 and 39 minutes), and the runs beside them went on.
+The target's own queue was stopped at 20:06 by ending its make processes,
+leaving its two runs in progress to finish, and the later runs were started
+on the same build by the target's rule for one configuration (``make
+signoff-config-NAME SIGNOFF_FLAGS=--release``), two at a time and never two
+64-channel runs together. The whole run's ``make`` therefore did not end
+with status 0. The sign-off target now runs in two lanes that keep the
+64-channel runs apart (commit 15c2674). At 21:51 a second start of
+``ajman_agg_100_eco``, from the script that ran the lane of
+``ajman_agg_64``, came two seconds after the one made by hand; the sign-off
+command refused it (another run was using the folder), and its redirect overwrote
+the first lines of the log file in ``build/signoff_logs``, while the run's report
+in ``build/signoff/ajman_agg_100_eco`` is whole.
+
+::
+
+    build of both dies and the ECO revision, own checks       16:40 to 17:56, all passed
+    ajman_agg_64        killed by the kernel, out of memory   17:56 to 19:07, 19 checks passed
+    ajman_agg_64_100    SIGNOFF PASS, 30 passed, 83 min       17:56 to 19:19
+    ajman_agg           SIGNOFF PASS, 30 passed, 72 min       19:07 to 20:19
+    ajman_agg_100       SIGNOFF PASS, 30 passed, 76 min       19:19 to 20:35
+    ajman_agg_64        killed as a third run, out of memory  19:19 to 20:02
+    ajman_agg_64        SIGNOFF PASS, 30 passed, 92 min       20:19 to 21:51
+    ajman_agg_eco       SIGNOFF PASS, 31 passed, 71 min       20:35 to 21:46
+    ajman_agg_100_eco   killed as a third run, out of memory  20:37 to 21:17
+    ajman_agg_100_eco   started alone on 14 cores at 21:51, no verdict when this was written
+
+The last lines of the reports that ended read::
+
+    SIGNOFF PASS ajman_agg_64: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ajman_agg_64_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ajman_agg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ajman_agg_100: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ajman_agg_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Each has one check more than in section 1, the record check, which
+compared the run's figures with those recorded there and passed (19 of 19
+items in each of the five). The figures are those of section 3.
+
+The SPI-4.2 ports of the ECO revision at their budgets, from
+``scripts/port_slack.tcl`` on the extraction at ss of section 1's
+``ajman_agg_eco`` run (the same ECO DEF), read::
+
+    12.8 ns: port slack spi_tdat   output setup    3.352 ns  u_tx_framer.tdat_q[6]$_DFF_P_/Q to spi_tdat[6]
+    12.8 ns: port slack spi_tctl   output setup    3.885 ns  u_tx_framer.tctl_q[0]$_DFF_P_/Q to spi_tctl[0]
+    12.8 ns: port slack spi_tstat  input setup    4.289 ns  spi_tstat[0] to u_stat_rx.tstat_q[0]$_DFF_P_/D
+    10.0 ns: port slack spi_tdat   output setup    0.552 ns  u_tx_framer.tdat_q[6]$_DFF_P_/Q to spi_tdat[6]
+    10.0 ns: port slack spi_tctl   output setup    1.085 ns  u_tx_framer.tctl_q[0]$_DFF_P_/Q to spi_tctl[0]
+    10.0 ns: port slack spi_tstat  input setup    1.489 ns  spi_tstat[0] to u_stat_rx.tstat_q[0]$_DFF_P_/D
+
+The hold lines are +0.884 ns (``spi_tdat``), +1.072 ns (``spi_tctl``) and
++0.641 ns (``spi_tstat``) at ss in both grades.
+
+5. Open
 -------
 
-The release run of the commit that holds this record (``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout) has not been made. Its
-record check compares each configuration's figures with these.
+``ajman_agg_100_eco`` has no verdict under the release bars from this run,
+so release 1.3 is not signed off. The sign-off target with its two lanes
+has not yet made a whole release run that ends with status 0.

@@ -18,46 +18,38 @@ Two revisions are delivered. The base revision has the SPI-4.2 pins on the north
 east edge. The ECO revision, made by script on the routed base database, moves them to the
 north edge and meets output and input budgets of 6.7 ns and 6.4 ns; everything else is frozen.
 
-**Release 1.2 is commit 0d59f6e, signed off under the release bars at both speed grades.**
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 0d59f6e, which holds the record
-of the whole run signoff_09 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-78960aa), gave SIGNOFF PASS on all four configurations below in 97 minutes, with every own check
-of the project passing and `make` ending with status 0 (runs/signoff_09_release.rst, sections 1
-and 4). Release 1.1 (commit cd2cbb3, 78.125 MHz only) stays buildable from its commit
-(runs/signoff_07_release.rst).
+**Release 1.3 (commit 5d44f41, both dies with the ingress mend) is not signed off yet: its release
+run is not complete.** `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 5d44f41,
+which holds the record of run signoff_13, with an empty home folder, built both dies and the ECO
+revision byte for byte as the record run, and every own check of the project passed. Two
+64-channel runs side by side ran out of the machine's memory and `ajman_agg_64` was killed
+before its verdict; the runs after it were made on the same build by the target's own rule for
+one configuration, and the table gives where each stood when this was written
+(runs/signoff_13_ingress_mend.rst, section 4). The sign-off target now runs two lanes that keep
+the 64-channel runs apart. `signoff/pending` lists no item.
 
-| Configuration | Grade | Revision | Release run of 0d59f6e | Whole run signoff_09 |
+| Configuration | Grade | Die, revision | Release run of 5d44f41 | Record run signoff_13 of 36bf3bc |
 |---|---|---|---|---|
-| `ajman_agg` | 78.125 MHz | base | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed) |
-| `ajman_agg_100` | 100 MHz | base | SIGNOFF PASS (30 passed) | SIGNOFF PASS (29 passed) |
-| `ajman_agg_eco` | 78.125 MHz | ECO | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed) |
-| `ajman_agg_100_eco` | 100 MHz | ECO | SIGNOFF PASS (31 passed) | SIGNOFF PASS (30 passed) |
+| `ajman_agg_64` | 78.125 MHz | 64 channels | SIGNOFF PASS (30 passed), 92 min | SIGNOFF PASS (29 passed) |
+| `ajman_agg_64_100` | 100 MHz | 64 channels | SIGNOFF PASS (30 passed), 83 min | SIGNOFF PASS (29 passed) |
+| `ajman_agg` | 78.125 MHz | 50 channels | SIGNOFF PASS (30 passed), 72 min | SIGNOFF PASS (29 passed) |
+| `ajman_agg_100` | 100 MHz | 50 channels | SIGNOFF PASS (30 passed), 76 min | SIGNOFF PASS (29 passed) |
+| `ajman_agg_eco` | 78.125 MHz | 50 channels, ECO | SIGNOFF PASS (31 passed), 71 min | SIGNOFF PASS (30 passed) |
+| `ajman_agg_100_eco` | 100 MHz | 50 channels, ECO | no verdict (record, section 4) | SIGNOFF PASS (30 passed) |
 
-The release run has one check more in each configuration, the record check, which compares its
-figures with the recorded ones (not applicable in a run that records). Its netlists and DEFs are
-byte for byte those from which the figures below were read.
+The release run has one check more in each configuration, the record check, which compares
+its figures with the recorded ones (not applicable in a run that records).
 
-For the 50-channel die `signoff/pending` lists no item.
+The record run signoff_13 (runs/signoff_13_ingress_mend.rst) was `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit 36bf3bc, with an empty home folder, and `make`
+ended with status 0 after 5 hours 7 minutes; its figures are in runs/signoff.csv.
 
-Release 1.2's RTL has two ingress faults (review rows DR-43 and DR-44): a stray word one
-cycle before a selection is stored as the first word of its segment, and a channel with a
-watermark of 1 to 3 words can stop for good after a packet that opens inside a segment. The
-RTL after it mends both on both dies (section "RTL freeze").
-
-**Release 1.3, both dies with the ingress mend, has its record run; its release run is still to
-be made.** The record run signoff_13 (runs/signoff_13_ingress_mend.rst) was `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of commit 36bf3bc, with an empty home folder, and `make` ended with status 0 after
-5 hours 7 minutes. Every own check of the project passed on both dies and the ECO revision, and `signoff/pending` lists
-no item. The figures of the six configurations are in runs/signoff.csv.
-
-| Configuration | Grade | Die, revision | Record run signoff_13 of 36bf3bc |
-|---|---|---|---|
-| `ajman_agg_64` | 78.125 MHz | 64 channels | SIGNOFF PASS (29 passed), 84 min |
-| `ajman_agg_64_100` | 100 MHz | 64 channels | SIGNOFF PASS (29 passed), 87 min |
-| `ajman_agg` | 78.125 MHz | 50 channels | SIGNOFF PASS (29 passed), 78 min |
-| `ajman_agg_100` | 100 MHz | 50 channels | SIGNOFF PASS (29 passed), 78 min |
-| `ajman_agg_eco` | 78.125 MHz | 50 channels, ECO | SIGNOFF PASS (30 passed), 72 min |
-| `ajman_agg_100_eco` | 100 MHz | 50 channels, ECO | SIGNOFF PASS (30 passed), 72 min |
+Release 1.2 is commit 0d59f6e, signed off under the release bars at both speed grades, with the
+two ingress faults of review rows DR-43 and DR-44 in its RTL (runs/signoff_09_release.rst); release
+1.1 (commit cd2cbb3, 78.125 MHz only) stays buildable from its commit (runs/signoff_07_release.rst).
+The faults: a stray word one cycle before a selection was stored as the first word of its segment,
+and a channel with a watermark of 1 to 3 words could stop for good after a packet that opens inside
+a segment. The RTL of release 1.3 mends both on both dies (section "RTL freeze").
 
 The layouts of the earlier sign-off run signoff_12 (commit 3fe0094) missed the 50-channel
 utilization window, the 64-channel clock skew and the 50-channel slew limit; run place_09 gives
@@ -214,9 +206,10 @@ and a fifth that only resizes drivers, and the 64-channel die's delay pads count
 `clkbuf_2`'s 0.16 ns; the bench's `test=poll_resume`, which catches the 64-channel survivor 6;
 the record run signoff_13 (runs/signoff_13_ingress_mend.rst).
 
-Open, for release 1.3: one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-commit that holds the record of signoff_13, two configurations at a time and with nothing else
-on the machine.
+Open, for release 1.3: the release-bar verdict of `ajman_agg_100_eco`, which the release run of
+commit 5d44f41 did not reach (section at the top; runs/signoff_13_ingress_mend.rst, section 4),
+and one whole release run of the sign-off target, now in two lanes, that ends with status 0. Two
+64-channel runs side by side ran out of the machine's memory in that run.
 
 Mutant survivors 3, 5, 19, 95 and 99 remain at both
 grades of the 50-channel die, and 5, 19, 21, 22, 95 and 100 at both grades of the 64-channel
@@ -359,14 +352,16 @@ The table gives each release and its figures. Each stays buildable from its comm
 | Run record | runs/signoff_05_release.rst | runs/signoff_07_release.rst | runs/signoff_09_release.rst | runs/signoff_09_release.rst |
 
 Release 1.3, both dies with the ingress mend, has its record run signoff_13 (commit 36bf3bc)
-and no release run yet (section "Status"). Releases 1.0 and 1.1 are rebuilt by `make signoff SIGNOFF_FLAGS=--release`
+and a release run of commit 5d44f41 in which five of the six configurations passed under the
+release bars (section at the top). Releases 1.0 and 1.1 are rebuilt by `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout, in about 75 and 92 minutes on 8 threads. Release 1.2's commit runs the
 four configurations, two at a time (104 minutes for the whole run signoff_09, 97 for the
 release run of release 1.2). From commit 5ba0ec4 on the same target builds both dies and runs
 the six configurations, two at a time: in the record run signoff_11 the build and own checks
 took about 17 minutes and each 64-channel run about an hour, and in signoff_13 the build took
 about 35 minutes and the own checks about 33, the 64-channel runs 84 and 87 minutes and the
-50-channel base runs 78 minutes each. The hand-off views
+50-channel base runs 78 minutes each. From commit 15c2674 the six runs go in two lanes of three,
+one run after another in each, so that the two 64-channel runs never run side by side. The hand-off views
 land in `build/handoff/` (base) and `build/eco/handoff/` (ECO): GDS, LEF, Liberty per corner,
 netlist, SPEF per corner, SDC per mode at 100 MHz and the func SDC of the 78.125 MHz grade.
 The sign-off reports land in `build/signoff/NAME/` for each configuration. The integration
