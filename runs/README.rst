@@ -116,6 +116,12 @@ signoff_13 rel 64 100   routed    +0.686        n/a           0.000  +0.058   n/
 signoff_13 rel 50 78    routed    +1.734        n/a           0.000  +0.100   n/a   0       0.532     46.43%
 signoff_13 rel 50 100   routed    +0.338        n/a           0.000  +0.100   n/a   0       0.532     46.43%
 signoff_13 rel ECO 78   ECO       +1.734        n/a           0.000  +0.100   n/a   0       0.532     46.43%
+signoff_14 rel 64 78    routed    +2.817        n/a           0.000  +0.058   n/a   0       0.659     46.44%
+signoff_14 rel 64 100   routed    +0.686        n/a           0.000  +0.058   n/a   0       0.659     46.44%
+signoff_14 rel 50 78    routed    +1.734        n/a           0.000  +0.100   n/a   0       0.532     46.43%
+signoff_14 rel 50 100   routed    +0.338        n/a           0.000  +0.100   n/a   0       0.532     46.43%
+signoff_14 rel ECO 78   ECO       +1.734        n/a           0.000  +0.100   n/a   0       0.532     46.43%
+signoff_14 rel ECO 100  ECO       +0.338        n/a           0.000  +0.100   n/a   0       0.532     46.43%
 ======================= ========= ============= ============= ====== ======== ===== ======= ========= =======
 
 DRC counts the router's violations, and overflow is in tracks after the
@@ -138,7 +144,8 @@ global routes, the cap 46.35 row on the extraction after the shift-mode repair (
 functional repair round was stopped), with the utilization of the stage after detailed routing
 for the few cells row, and n/a where only the legalizer's count was read. The signoff_13 rows
 give the record run's sign-off figures at each row's period, and its rel rows those of the
-release run of commit 5d44f41, where ``ajman_agg_100_eco`` reached no verdict.
+release run of commit 5d44f41, where ``ajman_agg_100_eco`` reached no verdict. The signoff_14 rows
+give the sign-off figures of the whole release run of commit 458b4b0 (release 1.3).
 
 2. Records
 ----------
@@ -192,6 +199,7 @@ place_09_area_and_skew.rst         Setup repair on global routes bounded at 46.4
 signoff_13_ingress_mend.rst        Release 1.3 record of the ingress mend and its release run
 eco_05_trunk_rule.rst              ECO route held to the clock trunk rule's spacing
 signoff_12_ingress_mend.rst        Sign-off runs of the ingress mend, not signed off
+signoff_14_release.rst             Release 1.3: whole release run, both dies, two lanes
 ================================== ===============================================
 
 The picture place_05_kept_flow.png shows the kept flow after detailed

@@ -152,5 +152,7 @@ The hold lines are +0.884 ns (``spi_tdat``), +1.072 ns (``spi_tctl``) and
 
 ``ajman_agg_100_eco`` has no verdict under the release bars from this run:
 at 22:39 every one of its checks but DRC had passed, and its DRC was still
-running. Release 1.3 is therefore not signed off. The sign-off target with its two lanes
-has not yet made a whole release run that ends with status 0.
+running, so this run did not sign off release 1.3. The sign-off target with its two lanes
+had not then made a whole release run that ends with status 0.
+Both are closed by the later whole release run of commit 458b4b0
+(runs/signoff_14_release.rst).

@@ -18,24 +18,21 @@ Two revisions are delivered. The base revision has the SPI-4.2 pins on the north
 east edge. The ECO revision, made by script on the routed base database, moves them to the
 north edge and meets output and input budgets of 6.7 ns and 6.4 ns; everything else is frozen.
 
-**Release 1.3 (commit 5d44f41, both dies with the ingress mend) is not signed off yet: its release
-run is not complete.** `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 5d44f41,
-which holds the record of run signoff_13, with an empty home folder, built both dies and the ECO
-revision byte for byte as the record run, and every own check of the project passed. Two
-64-channel runs side by side ran out of the machine's memory and `ajman_agg_64` was killed
-before its verdict; the runs after it were made on the same build by the target's own rule for
-one configuration, and the table gives where each stood when this was written
-(runs/signoff_13_ingress_mend.rst, section 4). The sign-off target now runs two lanes that keep
-the 64-channel runs apart. `signoff/pending` lists no item.
+**Release 1.3 is commit 458b4b0**: both dies with the ingress mend, both revisions of the
+50-channel die, at both speed grades, signed off under the release bars. `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of 458b4b0, with an empty build folder and an empty
+home folder, built both dies and the ECO revision byte for byte as the record run signoff_13,
+passed every own check of the project, ran the six configurations in its two lanes and ended
+with status 0 after 5 hours 26 minutes (runs/signoff_14_release.rst). `signoff/pending` lists no item.
 
-| Configuration | Grade | Die, revision | Release run of 5d44f41 | Record run signoff_13 of 36bf3bc |
+| Configuration | Grade | Die, revision | Release run of 458b4b0 | Record run signoff_13 of 36bf3bc |
 |---|---|---|---|---|
-| `ajman_agg_64` | 78.125 MHz | 64 channels | SIGNOFF PASS (30 passed), 92 min | SIGNOFF PASS (29 passed) |
-| `ajman_agg_64_100` | 100 MHz | 64 channels | SIGNOFF PASS (30 passed), 83 min | SIGNOFF PASS (29 passed) |
-| `ajman_agg` | 78.125 MHz | 50 channels | SIGNOFF PASS (30 passed), 72 min | SIGNOFF PASS (29 passed) |
-| `ajman_agg_100` | 100 MHz | 50 channels | SIGNOFF PASS (30 passed), 76 min | SIGNOFF PASS (29 passed) |
-| `ajman_agg_eco` | 78.125 MHz | 50 channels, ECO | SIGNOFF PASS (31 passed), 71 min | SIGNOFF PASS (30 passed) |
-| `ajman_agg_100_eco` | 100 MHz | 50 channels, ECO | no verdict (record, section 4) | SIGNOFF PASS (30 passed) |
+| `ajman_agg_64` | 78.125 MHz | 64 channels | SIGNOFF PASS (30 passed), 90 min | SIGNOFF PASS (29 passed) |
+| `ajman_agg_64_100` | 100 MHz | 64 channels | SIGNOFF PASS (30 passed), 91 min | SIGNOFF PASS (29 passed) |
+| `ajman_agg` | 78.125 MHz | 50 channels | SIGNOFF PASS (30 passed), 69 min | SIGNOFF PASS (29 passed) |
+| `ajman_agg_100` | 100 MHz | 50 channels | SIGNOFF PASS (30 passed), 70 min | SIGNOFF PASS (29 passed) |
+| `ajman_agg_eco` | 78.125 MHz | 50 channels, ECO | SIGNOFF PASS (31 passed), 79 min | SIGNOFF PASS (30 passed) |
+| `ajman_agg_100_eco` | 100 MHz | 50 channels, ECO | SIGNOFF PASS (31 passed), 71 min | SIGNOFF PASS (30 passed) |
 
 The release run has one check more in each configuration, the record check, which compares
 its figures with the recorded ones (not applicable in a run that records).
@@ -43,6 +40,11 @@ its figures with the recorded ones (not applicable in a run that records).
 The record run signoff_13 (runs/signoff_13_ingress_mend.rst) was `make signoff
 SIGNOFF_FLAGS=--record` from a clean clone of commit 36bf3bc, with an empty home folder, and `make`
 ended with status 0 after 5 hours 7 minutes; its figures are in runs/signoff.csv.
+
+An earlier release run, of commit 5d44f41, gave five of the six verdicts: with the two 64-channel
+runs side by side it ran out of the machine's memory, and its make did not end with status 0
+(runs/signoff_13_ingress_mend.rst, section 4). The two lanes of the sign-off target (commit
+15c2674) come from it.
 
 Release 1.2 is commit 0d59f6e, signed off under the release bars at both speed grades, with the
 two ingress faults of review rows DR-43 and DR-44 in its RTL (runs/signoff_09_release.rst); release
@@ -134,7 +136,9 @@ on the RTL before the ingress mend.
 
 The figures below come from the record run signoff_13 of commit 36bf3bc, each from its
 configuration's sign-off report, and from the own checks of the same run
-(runs/signoff_13_ingress_mend.rst). The clock rows are the project's clock check.
+(runs/signoff_13_ingress_mend.rst). The clock rows are the project's clock check. The release
+run of release 1.3 (runs/signoff_14_release.rst) gave the same sign-off figures, each
+configuration with its record check passing.
 
 ![routed layout of the 50-channel die with the ingress mend](runs/signoff_13_layout.png)
 
@@ -164,9 +168,10 @@ checks pass on it.
 
 ## Status
 
-Signed off: release 1.2 (commit 0d59f6e), both revisions at both speed grades, under the release
-bars, with the two ingress faults of DR-43 and DR-44 in its RTL. Release 1.1 (commit cd2cbb3) was
-signed off at 78.125 MHz.
+Signed off: release 1.3 (commit 458b4b0), both dies with the ingress mend and both revisions of
+the 50-channel die, at both speed grades, under the release bars (runs/signoff_14_release.rst).
+Release 1.2 (commit 0d59f6e) was signed off under the release bars with the two ingress faults
+of DR-43 and DR-44 in its RTL, and release 1.1 (commit cd2cbb3) at 78.125 MHz.
 
 Closed: the specification with its speed grades, interface, integration notes and review
 table (DR-1 to DR-42); the two protocol models (`make model`); the full-size RTL with
@@ -206,10 +211,11 @@ and a fifth that only resizes drivers, and the 64-channel die's delay pads count
 `clkbuf_2`'s 0.16 ns; the bench's `test=poll_resume`, which catches the 64-channel survivor 6;
 the record run signoff_13 (runs/signoff_13_ingress_mend.rst).
 
-Open, for release 1.3: the release-bar verdict of `ajman_agg_100_eco`, which the release run of
-commit 5d44f41 did not reach (section at the top; runs/signoff_13_ingress_mend.rst, section 4),
-and one whole release run of the sign-off target, now in two lanes, that ends with status 0. Two
-64-channel runs side by side ran out of the machine's memory in that run.
+Done for release 1.3: the sign-off target in two lanes that keep the 64-channel runs apart
+(commit 15c2674); the SPI-4.2 port slack of the ECO revision at its budgets; the whole release
+run of commit 458b4b0, which ended with status 0 (runs/signoff_14_release.rst).
+
+Open: no sign-off item.
 
 Mutant survivors 3, 5, 19, 95 and 99 remain at both
 grades of the 50-channel die, and 5, 19, 21, 22, 95 and 100 at both grades of the 64-channel
@@ -351,9 +357,21 @@ The table gives each release and its figures. Each stays buildable from its comm
 | ECO output setup at 6.7 ns | +3.518 ns | +3.516 ns | +3.189 ns | +0.389 ns |
 | Run record | runs/signoff_05_release.rst | runs/signoff_07_release.rst | runs/signoff_09_release.rst | runs/signoff_09_release.rst |
 
-Release 1.3, both dies with the ingress mend, has its record run signoff_13 (commit 36bf3bc)
-and a release run of commit 5d44f41 in which five of the six configurations passed under the
-release bars (section at the top). Releases 1.0 and 1.1 are rebuilt by `make signoff SIGNOFF_FLAGS=--release`
+| Item | Release 1.3, 50 ch, 78.125 MHz | 50 ch, 100 MHz | 64 ch, 78.125 MHz | 64 ch, 100 MHz |
+|---|---|---|---|---|
+| Commit | 458b4b0 | 458b4b0 | 458b4b0 | 458b4b0 |
+| Base revision | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars |
+| ECO revision | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | no ECO revision | no ECO revision |
+| Power on the workload, tt | 120.5 mW | 128.8 mW | 123.5 mW | 132.8 mW |
+| Setup, func, ss / hold, ff | +1.734 ns / +0.100 ns | +0.338 ns / +0.100 ns | +2.817 ns / +0.058 ns | +0.686 ns / +0.058 ns |
+| Core clock insertion and skew, ss | 3.265 ns, 0.610 ns | same tree | 3.464 ns, 0.625 ns | same tree |
+| Logic cells, flops, clock gates | 37,969, 7,397, 55 | same netlist | 45,239, 8,643, 58 | same netlist |
+| Routed utilization | 46.43 % | same layout | 46.44 % | same layout |
+| ECO output setup at 6.7 ns | +3.352 ns | +0.552 ns | no ECO revision | no ECO revision |
+| Run record | runs/signoff_14_release.rst | runs/signoff_14_release.rst | runs/signoff_14_release.rst | runs/signoff_14_release.rst |
+
+Release 1.3's record run is signoff_13 (commit 36bf3bc); its release run of commit 458b4b0
+gave the same figures. Releases 1.0 and 1.1 are rebuilt by `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout, in about 75 and 92 minutes on 8 threads. Release 1.2's commit runs the
 four configurations, two at a time (104 minutes for the whole run signoff_09, 97 for the
 release run of release 1.2). From commit 5ba0ec4 on the same target builds both dies and runs
@@ -361,7 +379,9 @@ the six configurations, two at a time: in the record run signoff_11 the build an
 took about 17 minutes and each 64-channel run about an hour, and in signoff_13 the build took
 about 35 minutes and the own checks about 33, the 64-channel runs 84 and 87 minutes and the
 50-channel base runs 78 minutes each. From commit 15c2674 the six runs go in two lanes of three,
-one run after another in each, so that the two 64-channel runs never run side by side. The hand-off views
+one run after another in each, so that the two 64-channel runs never run side by side. In
+the release run of commit 458b4b0 the build and own checks took 74 minutes, lane a 252 and lane
+b 219 (runs/signoff_14_release.rst). The hand-off views
 land in `build/handoff/` (base) and `build/eco/handoff/` (ECO): GDS, LEF, Liberty per corner,
 netlist, SPEF per corner, SDC per mode at 100 MHz and the func SDC of the 78.125 MHz grade.
 The sign-off reports land in `build/signoff/NAME/` for each configuration. The integration
